@@ -221,3 +221,57 @@ proc report_slack_summary {} {
       [sta::format_time [sta::total_negative_slack_scene_cmd $corner min] 1]]
   }
 }
+
+# BRANCHES OF THE REGISTER TREE
+# Every register of clk_core hangs below one branch head in the row at the core
+# centre: a unit's clock gate, or the buffer of the free registers.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Registers below a clock net, through the tree's repeaters.
+proc branch_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend registers $inst
+      } elseif {[is_repeater $inst]} {
+        set next [output_net $inst]
+        if {$next ne ""} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Earliest and latest clock arrival among the registers below a head.
+proc branch_span {head} {
+  set registers [branch_registers [output_net $head]]
+  if {[llength $registers] == 0} {
+    error "no register below [$head getName]"
+  }
+  set arrivals [lmap register $registers {pin_arrival "[$register getName]/CLK"}]
+  return [list [llength $registers] [lmin $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc report_branches {heads} {
+  foreach head $heads {
+    lassign [branch_span $head] registers earliest latest
+    puts [format "Branch %-24s %5d registers, arrival %.1f to %.1f ps" [$head getName] $registers $earliest $latest]
+  }
+}

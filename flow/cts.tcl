@@ -80,11 +80,35 @@ foreach net $spine_nets {
   assign_ndr -ndr clock_spine -net $net
 }
 
+# FREE BRANCH
+# The registers that no unit gate drives get a buffer of their own at the end
+# of the gates' row. Every register of clk_core then hangs below one head at
+# the core centre, each head with a tree of its own below it, and the tree
+# builder balances the heads' latencies. Without it, the free registers shared
+# the top tree with the gates.
+set free_pins {}
+foreach iterm [[$block findNet $spine_end] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [is_register $inst] && ![string match u_clock_divider.* [$inst getName]]} {
+    lappend free_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set free_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $free_branch_buffer -net $spine_end \
+  -load_pins $free_pins -location [list [expr {$centre_x - 10.0 + $offset}] [expr {$centre_y + 2.0}]] \
+  -buffer_name clock_free -net_name clock_free]]
+$free_buffer setSourceType NETLIST
+puts "Free branch: [llength $free_pins] registers on [$free_buffer getName]"
+
 # CLOCK TREE
 # The unit gates are balanced against the free registers by the tree builder's
-# latency balancing, which needs the insertion delay handling left on.
+# latency balancing, which needs the insertion delay handling left on. Most
+# branch points of a tree over the whole core fall on the macro rows. Moved
+# off them, they went to the west column, and paths ran up and down it: 13
+# levels and 575 to 846 ps at SS. Left on the macros, which are only 17 to
+# 33 um wide, they move to the next pin channel when legalized, and the
+# arrivals were 471 to 580 ps before legalization.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -no_obstruction_aware
 estimate_parasitics -placement
 
 # Every clock pin must still be on a net after the tree builder.
@@ -97,6 +121,25 @@ check_clock_pins
 set end_net [$block findNet $spine_end]
 move_pin u_clock_divider.u_flop/CLK $end_net
 move_pin u_clock_divider.u_mux/A1 $end_net
+
+# BRANCHES
+set heads [list $free_buffer]
+foreach inst [$block getInsts] {
+  if {[string match u_gate_* [$inst getName]]} {
+    lappend heads $inst
+  }
+}
+estimate_parasitics -placement
+report_branches $heads
+
+if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY) eq "1"} {
+  # Judging the tree alone: legalized, no SRAMs hung, no repair.
+  detailed_placement -max_displacement $dpl_max_displacement
+  estimate_parasitics -placement
+  report_branches $heads
+  save_stage
+  exit
+}
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer beside its clock pin, fed first from the lowest tree

@@ -13,6 +13,7 @@ set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL  ;# drives the SRAM's 25 fF clock pin
 set clock_gate_master ICGx4_ASAP7_75t_SL    ;# the synthesized ICGx1 can't drive a tree's top wire
 set clock_wire_max 80.0          ;# um, longer clock wires get a buffer after the SRAMs are hung
+set free_branch_buffer BUFx12f_ASAP7_75t_SL  ;# head of the free registers' branch, beside the unit gates
 set sram_lead 55.0               ;# ps at SS by which an SRAM's clock leads its earliest launching register, about 30 at FF
 set sram_lead_passes 4
 set hold_margin 10               ;# ps
@@ -23,8 +24,11 @@ set cts_setup_margin 10          ;# ps
 # mouths of the SRAM pin channels (1,159 and 840 of 2,326 after two rounds),
 # where the pins' signals turn east, while no vertical layer was half used.
 # With 0.05 on both, 16 were left after ten rounds; with none, the overflow
-# was gone after three. M2 keeps room for the cells' pin access.
-set groute_adjustments {M2 0.15 M3 0.05 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
+# was gone after three. M2 and M3 keep room for the cells' pin access: with
+# 0.15 and 0.05 there (42% and 34% used), detailed routing met 56,117
+# violations in the first half of its first pass, so they now take 0.3 and
+# 0.2, which the global route's usage leaves room for.
+set groute_adjustments {M2 0.3 M3 0.2 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
 set groute_iterations 50
 set antenna_iterations 3
 
