@@ -92,7 +92,7 @@ FINAL_COMMAND := $(call openroad,finish,$(PNR)/6_route.odb,$(FINAL_ODB)) \
   && $(PYTHON) scripts/stream_gds.py --def $(PNR)/6_final.def --out $(PNR)/6_final.gds 2>&1 | tee $(LOGS)/stream_gds.log
 
 .PHONY: synth floorplan place pnr timing model bench mutants coverage place-check early ci clean FORCE
-.PHONY: cts groute route final clock signoff
+.PHONY: cts groute route final clock signoff views
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -204,6 +204,25 @@ signoff: $(STAMPS)/final
 	$(call own_check,clock_report,$(CLOCK_CHECK))
 	$(call own_check,check_final,$(FINAL_CHECK))
 	$(SIGNOFF) --out build/signoff/full --record 2>&1 | tee $(LOGS)/signoff.log
+
+# HAND-OFF VIEWS
+# One OpenROAD session for each corner, because a session with several corners
+# gave the FF model the SS clock-to-output delays. The SS session also writes
+# the abstract, the pin order and the SDC.
+VIEWS := $(PNR)/views
+VIEW_CORNERS := ss ff tt
+
+views: $(STAMPS)/final
+	rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS)
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner IN=$(FINAL_ODB) SDC=$(SDC) VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 \
+	    | tee $(LOGS)/views_$$corner.log || exit 1; \
+	done
+	cp $(PNR)/6_final.gds $(VIEWS)/pincer_fft.gds
+	cp $(PNR)/6_final.v $(VIEWS)/pincer_fft.v
+	cp $(PNR)/6_final_pg.v $(VIEWS)/pincer_fft_pg.v
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --corners $(VIEW_CORNERS) 2>&1 | tee $(LOGS)/check_views.log
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(STAMPS) build/signoff

@@ -22,7 +22,13 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Extraction alone leaves the timing graph without the wires: the SPEF is
+  # written and read back.
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef_file [stage_env SPEF]
+  write_spef $spef_file
+  read_spef $spef_file
   set parasitics extracted
 } else {
   estimate_parasitics -placement

@@ -8,7 +8,13 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage
 set block [ord::get_db_block]
+# Extraction alone leaves the timing graph without the wires: the SPEF is
+# written and read back.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef_file [stage_env SPEF]
+write_spef $spef_file
+read_spef $spef_file
 puts "final_report: corner $flow_corners"
 
 # AREA AND FLAVOURS

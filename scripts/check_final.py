@@ -80,7 +80,7 @@ def run_corner(odb, sdc, corner, log, timeout):
         raise CheckError("openroad is not on the PATH")
     if not odb.is_file():
         raise CheckError(f"database {odb} is missing")
-    environment = dict(os.environ, IN=str(odb), SDC=str(sdc), CORNER=corner)
+    environment = dict(os.environ, IN=str(odb), SDC=str(sdc), CORNER=corner, SPEF=str(log.with_suffix(".spef")))
     try:
         ran = subprocess.run([openroad, "-exit", "-no_init", "-threads", "2", "flow/final_report.tcl"],
                              cwd=ROOT, env=environment, capture_output=True, text=True, timeout=timeout)

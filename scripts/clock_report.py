@@ -122,7 +122,7 @@ def run_corner(odb, corner, sdc, log, timeout):
         raise ReportError("openroad is not on the PATH")
     if not odb.is_file():
         raise ReportError(f"database {odb} is missing")
-    environment = dict(os.environ, IN=str(odb), SDC=str(sdc), CORNER=corner)
+    environment = dict(os.environ, IN=str(odb), SDC=str(sdc), CORNER=corner, SPEF=str(log.with_suffix(".spef")))
     try:
         ran = subprocess.run([openroad, "-exit", "-no_init", "-threads", "2", "flow/clock_report.tcl"],
                              cwd=ROOT, env=environment, capture_output=True, text=True, timeout=timeout)
