@@ -45,9 +45,12 @@ else \
 fi
 endef
 
-# Run an OpenROAD stage script from the repository root.
+# Run an OpenROAD stage script from the repository root. OpenROAD reads the
+# script as it goes, so it runs from a copy that an edit of the flow can't
+# reach.
 # $(call openroad,SCRIPT,IN,OUT)
-openroad = IN=$(2) OUT=$(3) SDC=$(SDC) REPORTS=$(REPORTS) SCAN_EXCLUDE=$(SCAN_EXCLUDE) $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+openroad = cp flow/$(1).tcl $(LOGS)/$(1).tcl && IN=$(2) OUT=$(3) SDC=$(SDC) REPORTS=$(REPORTS) SCAN_EXCLUDE=$(SCAN_EXCLUDE) \
+  $(OPENROAD) $(LOGS)/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 
 SETTINGS_synth := SYNTH_VT=$(SYNTH_VT)
 SYNTH_INPUTS := flow/synth.tcl $(RTL)

@@ -154,7 +154,9 @@ proc move_pin {name net} {
   $iterm connect $net
 }
 
-# A buffer beside the macro's clock pin, driven from the tree net.
+# A buffer beside the macro's clock pin, driven from the tree net. Placed at
+# the tree net's driver instead, it left the long wire to the macro on its own
+# buffer, and the SRAM then came up to 68 ps after its launching registers.
 proc hang_sram {inst net master_name name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]

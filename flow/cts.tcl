@@ -132,15 +132,6 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 report_branches $heads
 
-if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY) eq "1"} {
-  # Judging the tree alone: legalized, no SRAMs hung, no repair.
-  detailed_placement -max_displacement $dpl_max_displacement
-  estimate_parasitics -placement
-  report_branches $heads
-  save_stage
-  exit
-}
-
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer beside its clock pin, fed first from the lowest tree
 # net above all the registers that launch into its inputs. While the SRAM
@@ -185,6 +176,15 @@ dict for {name entry} $hung {
 
 # The hung SRAMs and the gates' top wires can leave long clock wires.
 repair_clock_nets -max_wire_length $clock_wire_max
+
+if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY) eq "1"} {
+  # Judging the tree alone: legalized, no repair.
+  detailed_placement -max_displacement $dpl_max_displacement
+  estimate_parasitics -placement
+  report_branches $heads
+  save_stage
+  exit
+}
 
 # TIMING WITH THE TREE
 # The SDC switches to propagated clocks and counts port budgets from the

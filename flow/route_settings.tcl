@@ -12,7 +12,7 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}  ;#
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL  ;# drives the SRAM's 25 fF clock pin
 set clock_gate_master ICGx4_ASAP7_75t_SL    ;# the synthesized ICGx1 can't drive a tree's top wire
-set clock_wire_max 80.0          ;# um, longer clock wires get a buffer after the SRAMs are hung
+set clock_wire_max 150.0         ;# um, longer clock wires get a buffer after the SRAMs are hung; below 151 um a buffer adds delay (RSZ-0065)
 set free_branch_buffer BUFx12f_ASAP7_75t_SL  ;# head of the free registers' branch, beside the unit gates
 set sram_lead 55.0               ;# ps at SS by which an SRAM's clock leads its earliest launching register, about 30 at FF
 set sram_lead_passes 4
