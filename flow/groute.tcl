@@ -20,6 +20,12 @@ report_slack_summary
 # REPAIR
 # Wire parasitics now come from the routes. The nets that repair and
 # legalization change are routed again incrementally.
+# With SS and FF in one session, OpenSTA gives clk_cfg the SS latency up to
+# the divider at FF too. Hold from clk_core into clk_cfg then read up to
+# 233 ps short at FF after the clock tree, where a session with FF alone found
+# +14 ps, so hold repair leaves those paths alone. Sign-off times each corner
+# alone.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
