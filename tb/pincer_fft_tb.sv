@@ -193,6 +193,8 @@ module pincer_fft_tb;
 
   bit   core_quiet;                            // outputs must show reset values
   bit   cfg_quiet;
+  bit   core_started;                          // the first reset has taken effect
+  bit   cfg_started;
 
   bit   cell_hold;
   logic [95:0] cell_held;
@@ -457,8 +459,10 @@ module pincer_fft_tb;
     if (!rst_core_n) begin
       core_low_edges <= core_low_edges + 1;
       core_high_edges <= 0;
-      if (test_mode || core_low_edges + 1 >= RESET_ENTER_EDGE)
+      if (test_mode || core_low_edges + 1 >= RESET_ENTER_EDGE) begin
         core_quiet <= 1'b1;
+        core_started <= 1'b1;
+      end
     end else begin
       core_low_edges <= 0;
       core_high_edges <= core_high_edges + 1;
@@ -472,8 +476,10 @@ module pincer_fft_tb;
       if (!rst_cfg_n) begin
         cfg_low_edges <= cfg_low_edges + 1;
         cfg_high_edges <= 0;
-        if (test_mode || cfg_low_edges + 1 >= RESET_ENTER_EDGE)
+        if (test_mode || cfg_low_edges + 1 >= RESET_ENTER_EDGE) begin
           cfg_quiet <= 1'b1;
+          cfg_started <= 1'b1;
+        end
       end else begin
         cfg_low_edges <= 0;
         cfg_high_edges <= cfg_high_edges + 1;
@@ -486,6 +492,8 @@ module pincer_fft_tb;
   initial begin
     core_quiet = 1'b0;
     cfg_quiet = 1'b0;
+    core_started = 1'b0;
+    cfg_started = 1'b0;
     core_low_edges = 0;
     core_high_edges = 0;
     cfg_low_edges = 0;
@@ -543,8 +551,10 @@ module pincer_fft_tb;
   end
 
   // CORE OUTPUT MONITOR
+  // Outputs are judged from the first edge at which reset has taken effect.
+  // Before it, a netlist's registers hold their power-up values.
   always @(core_sample) begin
-    if (!finishing) begin
+    if (!finishing && core_started) begin
       if (core_quiet) begin
         if (smp_ready || cell_valid || ofs_valid)
           mismatch($sformatf("core in reset but smp_ready %0b cell_valid %0b ofs_valid %0b",
@@ -633,7 +643,7 @@ module pincer_fft_tb;
   // Hold, reset and stray-response checks use only the port signals, so
   // they do not depend on the order in which the master tasks wake up.
   always @(cfg_sample) begin
-    if (!finishing) begin
+    if (!finishing && cfg_started) begin
       if (cfg_quiet) begin
         if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
           mismatch($sformatf("register slave in reset but awready %0b wready %0b arready %0b bvalid %0b rvalid %0b",
