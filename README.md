@@ -19,16 +19,15 @@ of the plan in `doc/design_review.rst`. Runs are recorded in `runs/`.
 
 The design is not signed off. The RTL is frozen at commit ef498d6
 (`runs/07_rtl_freeze.rst`); a later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Its placement meets setup and hold at the slow
-corner with ideal clocks. The clock tree and global routing have been run
-on it and on the trial netlist of commit 03e7cf8
-(`runs/08_clock_tree_and_global_route.rst`): global routing has no
-overflow, and after its repair the trial netlist is at -18.7 ps of setup
-and +8.9 ps of hold at FF in the flow's view, but the tree misses its
-insertion-delay, skew and transition targets. Detailed routing was started
-but not finished, since it takes hours at this size; GDS and the full
-sign-off have not been reached. Each figure below names the run and commit
-that gave it; `runs/runs.rst` lists every run.
+report, a review or a failing test, named in its commit. Its placement
+meets setup and hold at the slow corner with ideal clocks. The clock tree
+was reworked at commit f6c3dc0 (`runs/09_clock_tree_rework.rst`): every
+SRAM now leads its registers by 30 ps at FF, but insertion delay, skew and
+clock transition still miss their targets. Global routing with repair was
+run before on the trial netlist of commit 03e7cf8
+(`runs/08_clock_tree_and_global_route.rst`). Detailed routing, GDS and the
+full sign-off have not been reached yet. Each figure below names the run
+and commit that gave it; `runs/runs.rst` lists every run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,10 +42,13 @@ that gave it; `runs/runs.rst` lists every run.
 | floorplan utilization | 46% | 45.9% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | scan chains | 8, every flop | 8 of 2,300 flops, shift passes after stitching | `scripts/scan_shift.py`, commit ef498d6 |
 | four-state reset | no unknown control output | 17 of 17 checks | `scripts/reset_xcheck.py`, commit ef498d6 |
-| clk_core insertion delay | 350 ps | 458 to 601 ps at SS, 310 to 406 ps at FF | `scripts/clock_report.py`, `runs/08_clock_tree_and_global_route.rst`, commit ef498d6 |
-| register skew | 80 ps | 142 ps at SS, 96 ps at FF | same |
-| SRAM clock lead at FF | 30 ps | 12 of 14 SRAMs at 33 to 78 ps; two at 23 and 26 ps | same |
-| hold WNS after the tree | 0 | -87 ps at SS, -184 ps at FF (flow's view) | same |
+| gate-level bench | all runs pass from every start | 12 of 12 on the synthesized netlist; final netlist not built | `signoff run --only gatesim`, commit a4998a2 |
+| clk_core insertion delay | 350 ps | 463 to 595 ps at SS, 318 to 420 ps at FF | `scripts/clock_report.py` after the clock-tree stage, `runs/09_clock_tree_rework.rst`, commit f6c3dc0 |
+| clk_cfg insertion delay | 420 ps | 581 to 587 ps at SS, 351 to 355 ps at FF | same |
+| register skew | 80 ps | 132 ps at SS, 102 ps at FF | same |
+| clock transition | 80 ps | 147 ps at SS, 149 ps at FF | same |
+| SRAM clock lead at FF | 30 ps | 34 to 89 ps, all 14 SRAMs | same |
+| hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone | same |
 | timing after global routing and repair | setup 0, hold 0 | setup -18.7 ps at SS, hold +10.4 ps at SS and +8.9 ps at FF (flow's view) | `runs/08_clock_tree_and_global_route.rst`, trial netlist of 03e7cf8 |
 | global-route overflow | 0 | 0 | same |
 
@@ -72,12 +74,15 @@ Open:
   and four multipliers are kept although the plan's rule would pick two.
   The locked limits file plans 100,000 cells, not the requirements' 50,000.
 * Clock tree: insertion delay, skew and clock transition above their
-  targets, two SRAMs under the 30 ps lead at FF. The gated branches arrive
-  later than the free registers; the tree is to be balanced before more
-  hold buffers are added.
-* Hold after the tree (-184 ps at FF in the flow's view) closes only in the
-  repair after global routing, at +8.9 ps at FF, under rev B's 10 ps margin.
-  That repair did not finish on the frozen RTL's database.
+  targets. The spine alone reaches the core centre at about 205 ps at SS,
+  so the 350 ps insertion target is out of reach at SS with this spine.
+  The skew left is inside the unit branches, from registers far from the
+  bulk of their unit.
+* Hold: the flow's sessions hold SS and FF together, and OpenSTA then
+  gives clk_cfg the SS latency up to the divider at FF, so hold from
+  clk_core into clk_cfg reads about 200 ps short at FF and the other way
+  reads optimistic. The repair at global route skips the first kind;
+  sign-off times one corner at a time.
 * Detailed routing, fill, GDS, final netlist, the full sign-off in every
   mode and corner, IR drop, and the rev B exposure count. `make signoff`
   exists but has not been run to its end.
@@ -100,6 +105,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the
 | `make timing` | timing and area report of the placed design |
 | `make cts`, `make groute`, `make route`, `make final` | clock tree with its repair, global routing with repair and antennas, detailed routing, fill with the final netlist, DEF and GDS |
 | `make clock` | insertion delay, skew, SRAM lead and clock transition of the tree at SS and FF |
+| `make views` | hand-off views of the final database: Liberty model and SPEF for SS, FF and TT (one session each), abstract LEF, pin order, SDC, GDS and netlists, then `scripts/check_views.py` |
 | `make signoff` | rebuild to GDS, our own checks (floorplan and scan, scan shift, four-state reset, clock report, utilization, SLVT share and rev B exposure), then `signoff run signoff/pincer_fft.toml --record` |
 
 `build/` holds every result; it may be a link to a cache folder. A stage
