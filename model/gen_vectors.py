@@ -291,7 +291,8 @@ NOTE = """Test vectors
 ``model/gen_vectors.py`` from fixed seeds and must not be edited by hand.
 Run ``python3 model/gen_vectors.py`` from the repository root to write them
 again. The other folders are hand-written bad inputs of the project's own
-checks.
+checks, except ``views_good``, the hand-written good case of the hand-off
+view check.
 """
 
 
