@@ -111,3 +111,23 @@ The mutant runs are in ``03_mutants.rst``.
      -
      -
      - ``08_clock_tree_and_global_route.rst``
+   * - clock tree rework, frozen RTL
+     - ef498d6 (flow of f6c3dc0)
+     - clock tree and repair
+     - -19.2
+     - -0.65
+     - -93.2 (SS), -42.4 (FF alone)
+     -
+     -
+     - 50,716
+     - ``09_clock_tree_rework.rst``
+   * - global route, frozen RTL
+     - ef498d6 (flow of d87581c)
+     - global route with repair and antennas
+     - -41.3
+     - -0.39
+     - +9.7 (SS), +9.1 (FF)
+     - 0
+     -
+     - 51,051
+     - ``10_global_route.rst``
