@@ -119,7 +119,7 @@ The mutant runs are in ``03_mutants.rst``.
      - -93.2 (SS), -42.4 (FF alone)
      -
      -
-     - 50,716
+     - 24,111
      - ``09_clock_tree_rework.rst``
    * - global route, frozen RTL
      - ef498d6 (flow of d87581c)
@@ -129,5 +129,5 @@ The mutant runs are in ``03_mutants.rst``.
      - +9.7 (SS), +9.1 (FF)
      - 0
      -
-     - 51,051
+     - 24,446
      - ``10_global_route.rst``
