@@ -131,3 +131,13 @@ The mutant runs are in ``03_mutants.rst``.
      -
      - 24,446
      - ``10_global_route.rst``
+   * - detailed route, variant without repair at global route
+     - ef498d6 (flow of d87581c, repair section left out)
+     - detailed route, stopped in its second pass
+     -
+     -
+     -
+     - 0
+     - 92,924 after the first pass
+     -
+     - ``11_detailed_route_attempt.rst``
