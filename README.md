@@ -9,7 +9,7 @@ refreshes the channel's estimate grid from the scattered pilots, and sends
 every data cell equalized, with its channel state. It is one flat block on
 ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![placed layout of the frozen RTL, one colour per unit](runs/images/placed_ef498d6.png)
+![layout of the frozen RTL after the clock tree, one colour per unit](runs/images/cts_f6c3dc0.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the unit interfaces in `doc/units.rst` and the review
@@ -23,11 +23,13 @@ report, a review or a failing test, named in its commit. Its placement
 meets setup and hold at the slow corner with ideal clocks. The clock tree
 was reworked at commit f6c3dc0 (`runs/09_clock_tree_rework.rst`): every
 SRAM now leads its registers by 30 ps at FF, but insertion delay, skew and
-clock transition still miss their targets. Global routing with repair was
-run before on the trial netlist of commit 03e7cf8
-(`runs/08_clock_tree_and_global_route.rst`). Detailed routing, GDS and the
-full sign-off have not been reached yet. Each figure below names the run
-and commit that gave it; `runs/runs.rst` lists every run.
+clock transition still miss their targets. Global routing with repair has
+no overflow and leaves setup at -41 ps at SS in the flow's view
+(`runs/10_global_route.rst`, flow of commit d87581c). Detailed routing
+takes hours at this size (`runs/11_detailed_route_attempt.rst`) and has
+not finished, so fill, GDS, the final netlist and the full sign-off have
+not been reached. Each figure below names the run and commit that gave it;
+`runs/runs.rst` lists every run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -49,8 +51,9 @@ and commit that gave it; `runs/runs.rst` lists every run.
 | clock transition | 80 ps | 147 ps at SS, 149 ps at FF | same |
 | SRAM clock lead at FF | 30 ps | 34 to 89 ps, all 14 SRAMs | same |
 | hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone | same |
-| timing after global routing and repair | setup 0, hold 0 | setup -18.7 ps at SS, hold +10.4 ps at SS and +8.9 ps at FF (flow's view) | `runs/08_clock_tree_and_global_route.rst`, trial netlist of 03e7cf8 |
+| timing after global routing and repair | setup 0, hold 0 | setup -41.3 ps at SS, hold +9.7 ps at SS and +9.1 ps at FF (flow's view); hold -20.0 ps at FF in a session of FF alone | `runs/10_global_route.rst`, flow of commit d87581c |
 | global-route overflow | 0 | 0 | same |
+| detailed-route violations | 0 | 92,924 after the first pass of a variant without repair; the flow's run not finished | `runs/11_detailed_route_attempt.rst` |
 
 Closed:
 
@@ -65,6 +68,10 @@ Closed:
 * Synthesis, floorplan with macros, pins and power grid by query, scan swap
   and stitching, placement and resize, each a stage of `make`; placed
   timing met at SS with ideal clocks.
+* Clock tree with its spine, unit gates, free-register head and SRAMs hung
+  on the register tree; global routing with repair and no overflow or
+  antenna violation.
+* The gate-level bench passes on the synthesized netlist from every start.
 
 Open:
 
@@ -83,9 +90,13 @@ Open:
   clk_core into clk_cfg reads about 200 ps short at FF and the other way
   reads optimistic. The repair at global route skips the first kind;
   sign-off times one corner at a time.
-* Detailed routing, fill, GDS, final netlist, the full sign-off in every
-  mode and corner, IR drop, and the rev B exposure count. `make signoff`
-  exists but has not been run to its end.
+* Hold at FF after global routing: -20 ps in a session of FF alone, on
+  scan inputs whose chain neighbours sit on other clock branches.
+* Detailed routing (two to three hours at 14 threads), fill, GDS, final
+  netlist, the gate-level bench on the final netlist, the full sign-off
+  in every mode and corner, IR drop, the hand-off views and the rev B
+  exposure count. `make signoff` and `make views` exist but have not been
+  run to their end.
 
 ## Use
 
