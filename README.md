@@ -12,8 +12,9 @@ ASAP7 at 1.0 GHz with 14 SRAM macros.
 ![layout of the frozen RTL after the clock tree, one colour per unit](runs/images/cts_f6c3dc0.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, the unit interfaces in `doc/units.rst` and the review
-of the plan in `doc/design_review.rst`. Runs are recorded in `runs/`.
+`doc/interface.rst`, the unit interfaces in `doc/units.rst`, the review
+of the plan in `doc/design_review.rst` and the hand-off views in
+`doc/integration.rst`. Runs are recorded in `runs/`.
 
 ## Status
 
