@@ -60,4 +60,8 @@ The same database read in sessions of one corner, with placement
 parasitics, gave hold WNS -20.0 ps at FF (TNS -0.51 ns, on scan inputs
 such as ``u_exchange.read_reg[0][12]_reg/SI``) and +7.5 ps at SS, and the
 worst hold into ``clk_cfg`` was +14.0 ps at FF. So hold at FF is not
-closed yet; the parasitics of that check differ from the repair's.
+closed yet; the parasitics of that check differ from the repair's. Only
+237 of the 18,393 steps of the scan chains go from one clock branch to
+another (a scratch count on the clock-tree database), so these misses come
+from the skew inside a branch, between chain neighbours on different leaf
+buffers, not from the chains crossing the unit gates.
