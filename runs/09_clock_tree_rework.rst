@@ -149,3 +149,36 @@ the paths the other way read optimistic in such a session, and are judged
 by sign-off, which times one corner at a time. The real hold misses at FF
 (-42 ps) are scan inputs in the equalizer's grid registers, whose chain
 neighbours sit on other branches.
+
+Next change: an isolating buffer for each SRAM
+----------------------------------------------
+
+Hanging the SRAMs on the register tree adds each macro's long clock wire
+to a tree net, and slows every register below that net: in the tree-only
+run of the flow at f6c3dc0 on the resized database, the equalizer's latest
+register moved from 544 to 595 ps at SS when the SRAMs were hung. A trial
+from copies of the scripts gave each SRAM two buffers instead of one: one
+at the tap net's driver, so that the tree net sees only a buffer input,
+and one beside the macro, so that the long wire drives only a buffer input.
+Tree alone, legalized, SRAMs hung, SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock
+     - register arrival (ps)
+     - SRAM lead at SS (ps)
+   * - one buffer beside the macro (flow at f6c3dc0)
+     - 463 to 595
+     - 61 to 136
+   * - one buffer at the tap and one beside the macro
+     - 460 to 576
+     - 60 to 124
+   * - clusters of 20 sinks and 30 um, one buffer beside the macro
+     - 439 to 588
+     - 56 to 118
+
+The two-buffer form takes 19 ps off the skew at SS, and what is left comes
+from the loader's and the free registers' branches. It is not in the flow
+yet, because the stage change would send the database now in detailed
+routing back to the clock tree.

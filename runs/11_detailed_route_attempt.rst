@@ -45,8 +45,14 @@ The flow's database
 -------------------
 
 ``make route`` was started on the database of ``10_global_route.rst``
-with 14 threads, and was still finding pin access when this record was
-committed. So there is no routed database, fill, GDS, final netlist or
-sign-off run of the frozen RTL yet. From the variant's pace we
+with 14 threads. Its first pass ended like the variant's::
+
+   [INFO DRT-0267] cpu time = 01:39:13, elapsed time = 00:07:12   (pin access)
+   [INFO DRT-0199]   Number of violations = 93475.
+   [INFO DRT-0267] cpu time = 07:14:11, elapsed time = 00:37:13, memory = 22154.48 (MB), peak = 24146.35 (MB)
+
+It was in its second pass when this record was last updated, so there is
+no routed database, fill, GDS, final netlist or sign-off run of the frozen
+RTL yet. From the variant's pace we
 expect it to take two to three hours; a stage of that length must start at
 the beginning of a session.
