@@ -173,7 +173,7 @@ Tree alone, legalized, SRAMs hung, SS:
      - 61 to 136
    * - one buffer at the tap and one beside the macro
      - 460 to 576
-     - 60 to 124
+     - 59 to 124
    * - clusters of 20 sinks and 30 um, one buffer beside the macro
      - 439 to 588
      - 56 to 118
