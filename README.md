@@ -85,7 +85,7 @@ Open:
   targets. The spine alone reaches the core centre at about 205 ps at SS,
   so the 350 ps insertion target is out of reach at SS with this spine.
   The skew left is inside the unit branches, from registers far from the
-  bulk of their unit. A buffer at each SRAM's tap took 19 ps off the skew
+  bulk of their unit. A buffer at each SRAM's tap took 16 ps off the skew
   in a trial (`runs/09_clock_tree_rework.rst`) and is the next change to
   the tree, once the database now in detailed routing has been signed off.
 * Hold: the flow's sessions hold SS and FF together, and OpenSTA then
