@@ -179,6 +179,6 @@ Tree alone, legalized, SRAMs hung, SS:
      - 56 to 118
 
 The two-buffer form takes 16 ps off the skew at SS (132 to 116 ps), and
-what is left comes from the loader's and the free registers' branches. It is not in the flow
-yet, because the stage change would send the database now in detailed
-routing back to the clock tree.
+what is left comes from the loader's and the free registers' branches. It
+is not in the flow yet, because the stage change would send the database
+now in detailed routing back to the clock tree.
