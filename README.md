@@ -37,7 +37,7 @@ not been reached. Each figure below names the run and commit that gave it;
 | 8K symbol, first beat to last cell | 20,000 cycles | 18,736 | bench `workload`, commit ef498d6 |
 | bench runs | all pass | 12 of 12 | `make bench`, commit ef498d6 |
 | line and branch coverage | 90% each | 99.0% and 98.2% | `make coverage`, commit ef498d6 |
-| mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30); control set passes | `make mutants`, commit 0757f6a (RTL of ef498d6) |
+| mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30); control set passes | `make mutants`, commit a4998a2 (RTL of ef498d6) |
 | synthesized logic cells | about 50,000 (plan) | 135,446 | `make synth`, commit ef498d6 |
 | placed setup WNS at SS, ideal clocks | -50 ps (placement bar) | +16.2 ps | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | hold WNS at SS, ideal clocks | 0 | +33.0 ps | `runs/07_rtl_freeze.rst`, commit ef498d6 |
