@@ -51,8 +51,23 @@ with 14 threads. Its first pass ended like the variant's::
    [INFO DRT-0199]   Number of violations = 93475.
    [INFO DRT-0267] cpu time = 07:14:11, elapsed time = 00:37:13, memory = 22154.48 (MB), peak = 24146.35 (MB)
 
-It was in its second pass when this record was last updated, so there is
-no routed database, fill, GDS, final netlist or sign-off run of the frozen
-RTL yet. From the variant's pace we
+The second pass halved them, in 42 minutes while a mutant run shared the
+machine::
+
+   [INFO DRT-0199]   Number of violations = 44724.
+   [INFO DRT-0267] cpu time = 07:45:12, elapsed time = 00:42:09, memory = 22796.81 (MB), peak = 25309.11 (MB)
+
+   Viol/Layer       M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl         0      0      0      0   1280      0    853      0    145      0     75      0
+   EOL               0   1838      0   1464      0   1014      0    326      0     68      0     26
+   Metal Spacing   296    962      0   3943      0    974      0    289      0     74      0     26
+   Short             0   3860    277   2741     64   2456     80    627     19    277      9     16
+   eolKeepOut        0   7308      0   4786      0   5700      0   1705      0    408      0     81
+
+It was in its third pass when this record was last updated, and the end of
+the session stops it. So there is no routed database, fill, GDS, final
+netlist or sign-off run of the frozen RTL yet. At this pace the whole
+stage takes two and a half to three hours at 14 threads, from the
+database after global routing. From the variant's pace we
 expect it to take two to three hours; a stage of that length must start at
 the beginning of a session.

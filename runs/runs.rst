@@ -141,3 +141,13 @@ The mutant runs are in ``03_mutants.rst``.
      - 92,924 after the first pass
      -
      - ``11_detailed_route_attempt.rst``
+   * - detailed route, frozen RTL
+     - ef498d6 (flow of d87581c)
+     - detailed route, stopped in its third pass by the end of the session
+     -
+     -
+     -
+     - 0
+     - 44,724 after the second pass
+     -
+     - ``11_detailed_route_attempt.rst``
