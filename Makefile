@@ -89,13 +89,21 @@ GROUTE_COMMAND := $(call openroad,groute,$(PNR)/5_cts.odb,$(PNR)/5_groute.odb)
 ROUTE_INPUTS := $(CTS_SETUP) flow/droute.tcl $(CONSTRAINTS) $(PNR)/5_groute.odb
 ROUTE_COMMAND := $(call openroad,droute,$(PNR)/5_groute.odb,$(PNR)/6_route.odb)
 
+# The ECO is not yet in the chain: final still reads the routed database.
+# It reads the SPEF of the routed database from a session of its own,
+# since extraction drops the router's patches from the database it reads.
+ECO_INPUTS := $(CTS_SETUP) flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(PNR)/6_route.odb
+ECO_COMMAND := cp flow/extract.tcl $(LOGS)/extract.tcl && IN=$(PNR)/6_route.odb SPEF=$(PNR)/6_route.spef \
+  $(OPENROAD) $(LOGS)/extract.tcl 2>&1 | tee $(LOGS)/extract.log \
+  && export SPEF=$(PNR)/6_route.spef && $(call openroad,eco,$(PNR)/6_route.odb,$(PNR)/6_eco.odb)
+
 FINAL_INPUTS := $(CTS_SETUP) flow/finish.tcl scripts/stream_gds.py $(CONSTRAINTS) $(PNR)/6_route.odb
 FINAL_OUTPUTS := $(FINAL_ODB) $(PNR)/6_final.v $(PNR)/6_final_pg.v $(PNR)/6_final.def $(PNR)/6_final.gds
 FINAL_COMMAND := $(call openroad,finish,$(PNR)/6_route.odb,$(FINAL_ODB)) \
   && $(PYTHON) scripts/stream_gds.py --def $(PNR)/6_final.def --out $(PNR)/6_final.gds 2>&1 | tee $(LOGS)/stream_gds.log
 
 .PHONY: synth floorplan place pnr timing model bench mutants coverage place-check early ci clean FORCE
-.PHONY: cts groute route final clock signoff views
+.PHONY: cts groute route eco final clock signoff views
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -105,6 +113,7 @@ timing: $(STAMPS)/timing
 cts: $(STAMPS)/cts
 groute: $(STAMPS)/groute
 route: $(STAMPS)/route
+eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
 $(STAMPS)/synth: FORCE
@@ -136,6 +145,9 @@ $(STAMPS)/groute: $(STAMPS)/cts FORCE
 
 $(STAMPS)/route: $(STAMPS)/groute FORCE
 	$(call stage,route,$(ROUTE_INPUTS),$(PNR)/6_route.odb,$(ROUTE_COMMAND))
+
+$(STAMPS)/eco: $(STAMPS)/route FORCE
+	$(call stage,eco,$(ECO_INPUTS),$(PNR)/6_eco.odb,$(ECO_COMMAND))
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call stage,final,$(FINAL_INPUTS),$(FINAL_OUTPUTS),$(FINAL_COMMAND))

@@ -1,0 +1,142 @@
+# POST-ROUTE ECO
+# Repairs what detailed routing leaves on the routed database: slew and
+# capacitance, setup at SS and hold at SS and FF, judged on parasitics
+# extracted from the routes. Only the nets whose pins were added, moved or
+# resized lose their wires; global routing and detailed routing then run
+# incrementally on those.
+set flow_corners {ss ff}
+source flow/settings.tcl
+source flow/route_settings.tcl
+source flow/common.tcl
+source flow/clock_tree.tcl
+set ::clock_tree_built 1
+load_stage
+free_scan_enable
+set reports [reports_dir]
+set block [ord::get_db_block]
+
+# ECO SETTINGS
+# Kept here rather than in route_settings.tcl, whose hash the routed database
+# carries.
+set eco_setup_margin 0           ;# ps; the stage only closes what routing left
+set eco_droute_end_iteration 64
+set eco_max_displacement {20 20} ;# um; the ECO's cells stay near their nets
+
+# PARASITICS FROM THE ROUTES
+# Extraction drops the router's patches from the database, so the SPEF of the
+# routed database comes from a session of its own (flow/extract.tcl), and the
+# ECO's own extraction runs after the database is written. The SPEF is read
+# once for each corner: read once, the FF corner kept the SS figures.
+proc read_routed_parasitics {spef_file} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {!$routed} {
+  error "eco: the database has no routed wires"
+}
+read_routed_parasitics [stage_env SPEF]
+
+# Same reason as at global route: with SS and FF in one session, clk_cfg
+# gets the SS latency up to the divider at FF too, so hold from clk_core into
+# clk_cfg reads about 200 ps short at FF where a session of FF alone meets it.
+# Sign-off times each corner alone.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+puts "eco: before"
+report_slack_summary
+
+# STATE BEFORE THE EDITS
+# A net's signature lists its pins with each instance's master, place and
+# orientation, so that added, removed, moved and resized cells all change it.
+proc net_signature {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend items [join [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] /]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend items [$bterm getName]
+  }
+  return [join [lsort $items] ,]
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+set before [dict create]
+foreach net [signal_nets $block] {
+  dict set before [$net getName] [net_signature $net]
+}
+set cells_before [llength [$block getInsts]]
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
+  -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+detailed_placement -max_displacement $eco_max_displacement
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+set touched 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    continue
+  }
+  incr touched
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "eco: %d cells added, %d nets to route again" \
+  [expr {[llength [$block getInsts]] - $cells_before}] $touched]
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# ROUTE
+detailed_route -output_drc $reports/eco_drc.rpt \
+  -droute_end_iter $eco_droute_end_iteration -save_guide_updates -verbose 1
+check_antennas -report_file $reports/antenna_eco.rpt
+set markers 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set channel [open $reports/eco_drc.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+puts "eco: $markers DRC markers after detailed routing"
+
+save_stage
+
+# AFTER
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef_after [file rootname [stage_env OUT]].spef
+write_spef $spef_after
+read_routed_parasitics $spef_after
+puts "eco: after"
+report_slack_summary
+report_clock_summary
+report_design_area
