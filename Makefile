@@ -87,7 +87,11 @@ GROUTE_INPUTS := $(CTS_SETUP) flow/groute.tcl $(CONSTRAINTS) $(PNR)/5_cts.odb
 GROUTE_COMMAND := $(call openroad,groute,$(PNR)/5_cts.odb,$(PNR)/5_groute.odb)
 
 ROUTE_INPUTS := $(CTS_SETUP) flow/droute.tcl $(CONSTRAINTS) $(PNR)/5_groute.odb
-ROUTE_COMMAND := $(call openroad,droute,$(PNR)/5_groute.odb,$(PNR)/6_route.odb)
+# DROUTE_END_ITER, when given, stops the detailed router after that many
+# passes; its violations are then left for sign-off to list.
+DROUTE_END_ITER ?=
+SETTINGS_route := DROUTE_END_ITER=$(DROUTE_END_ITER)
+ROUTE_COMMAND := export DROUTE_END_ITER=$(DROUTE_END_ITER) && $(call openroad,droute,$(PNR)/5_groute.odb,$(PNR)/6_route.odb)
 
 # The ECO is not yet in the chain: final still reads the routed database.
 # It reads the SPEF of the routed database from a session of its own,
