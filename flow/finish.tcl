@@ -5,6 +5,31 @@ load_stage
 set output [stage_env OUT]
 set stem [file rootname $output]
 
+# NAMES
+# Verilog keeps a module's nets and instances in one name space, and the
+# clock-tree stage names each SRAM's clock buffer and the net it drives alike
+# (sram_clock_N), which no Verilog reader accepts. Such nets get a suffix here,
+# before the netlists and the DEF are written.
+set block [ord::get_db_block]
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $instance_names $name]} {
+    continue
+  }
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} {
+    append new_name _
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances of the same name"
+
 # FILL
 # Taps stay where the floorplan put them. Every gap in the rows gets a filler.
 filler_placement $filler_masters
