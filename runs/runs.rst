@@ -151,3 +151,23 @@ The mutant runs are in ``03_mutants.rst``.
      - 44,724 after the second pass
      -
      - ``11_detailed_route_attempt.rst``
+   * - detailed route, 64 passes allowed
+     - ef498d6 (flow of d87581c)
+     - detailed route, stopped in its eighth pass as not converging
+     -
+     -
+     -
+     - 0
+     - 16,445 after the seventh pass
+     -
+     - ``12_detailed_route_passes.rst``
+   * - first full sign-off
+     - ef498d6 (flow of 55e7d6d, route of cd01231 with DROUTE_END_ITER=1)
+     - GDS, sign-off run
+     -
+     -
+     -
+     - 0
+     - 34,736 markers after two passes
+     -
+     - ``13_first_signoff.rst``

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -24,6 +25,8 @@ UNITS = {
     "other": ("no unit found", "#ff00ff"),
 }
 
+MARKER_COLOUR = "#ff0000"
+MARKER_SIZE = 3.0  # um; a marker is drawn at least this wide, to show at the picture's scale
 MACRO_FILL = "#dcdcdc"
 MACRO_FRAME = "#606060"
 TEXT_COLOUR = "#202020"
@@ -86,6 +89,32 @@ def read_dump(path):
     return design, boxes["die"], boxes["core"], macros, cells
 
 
+MARKER_BOX = re.compile(r"bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\) on Layer (\S+)")
+
+
+def read_markers(path):
+    """Boxes of the detailed router's violation report (detailed_route -output_drc)."""
+    try:
+        with open(path) as report:
+            lines = report.read().splitlines()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    markers = []
+    expected = 0
+    for line_number, line in enumerate(lines, 1):
+        text = line.strip()
+        if text.startswith("violation type:"):
+            expected += 1
+        elif text.startswith("bbox"):
+            found = MARKER_BOX.fullmatch(text)
+            if not found:
+                fail(f"{path}:{line_number}: can't parse: {text}")
+            markers.append([number(field, path, line_number) for field in found.groups()[:4]])
+    if len(markers) != expected:
+        fail(f"{path}: {expected} violations but {len(markers)} boxes")
+    return markers
+
+
 def to_box(box):
     left, bottom, right, top = box
     return db.DBox(left, bottom, right, top)
@@ -104,9 +133,11 @@ def main():
     parser = argparse.ArgumentParser(description="Draw a placed database dump as a PNG.")
     parser.add_argument("dump", help="dump written by flow/picture.tcl")
     parser.add_argument("png", help="picture to write")
+    parser.add_argument("--markers", help="detailed router's violation report, drawn in red")
     args = parser.parse_args()
 
     design, die, core, macros, cells = read_dump(args.dump)
+    markers = read_markers(args.markers) if args.markers else None
 
     layout = db.Layout()
     layout.dbu = DBU
@@ -128,6 +159,7 @@ def main():
     # Layers are made top down. The view draws the last layer of its list on top,
     # so each goes in at the head of the list.
     text_shapes = new_layer(TEXT_COLOUR, TEXT_COLOUR)
+    marker_shapes = new_layer(MARKER_COLOUR, MARKER_COLOUR)
     core_shapes = new_layer(OUTLINE_COLOUR, OUTLINE_COLOUR, stipple=1, frame_width=2)
     macro_shapes = new_layer(MACRO_FILL, MACRO_FRAME, frame_width=2)
     unit_shapes = {}
@@ -146,6 +178,14 @@ def main():
         shapes = unit_shapes[unit]
         for box in boxes:
             shapes.insert(to_box(box))
+
+    for box in markers or []:
+        centre_x = (box[0] + box[2]) / 2
+        centre_y = (box[1] + box[3]) / 2
+        half_width = max(box[2] - box[0], MARKER_SIZE) / 2
+        half_height = max(box[3] - box[1], MARKER_SIZE) / 2
+        marker_shapes.insert(db.DBox(centre_x - half_width, centre_y - half_height,
+                                     centre_x + half_width, centre_y + half_height))
 
     # Labels scale with the narrowest macro, so they fit across it.
     label_height = min((min(box[2] - box[0], box[3] - box[1]) for box, _ in macros), default=10.0) * 0.45
@@ -175,6 +215,11 @@ def main():
     macro_shapes.insert(db.DBox(left, y, left + swatch, y + swatch))
     text_shapes.insert(text_region(f"SRAM  {len(macros)}", left + swatch * 1.5,
                                    y + (swatch - text_height) / 2, text_height))
+    if markers is not None:
+        y -= row
+        marker_shapes.insert(db.DBox(left, y, left + swatch, y + swatch))
+        text_shapes.insert(text_region(f"route violations  {len(markers):,}", left + swatch * 1.5,
+                                       y + (swatch - text_height) / 2, text_height))
 
     # PICTURE
     view = lay.LayoutView()

@@ -45,6 +45,12 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through reset_sync in each domain"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0 (Pincer-FFT interface, AXI4-Lite)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

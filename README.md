@@ -9,7 +9,7 @@ refreshes the channel's estimate grid from the scattered pilots, and sends
 every data cell equalized, with its channel state. It is one flat block on
 ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![layout of the frozen RTL after the clock tree, one colour per unit](runs/images/cts_f6c3dc0.png)
+![routed layout of the frozen RTL, one colour per unit, router markers in red](runs/images/route_cd01231.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the unit interfaces in `doc/units.rst`, the review
@@ -20,17 +20,18 @@ of the plan in `doc/design_review.rst` and the hand-off views in
 
 The design is not signed off. The RTL is frozen at commit ef498d6
 (`runs/07_rtl_freeze.rst`); a later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Its placement
-meets setup and hold at the slow corner with ideal clocks. The clock tree
-was reworked at commit f6c3dc0 (`runs/09_clock_tree_rework.rst`): every
-SRAM now leads its registers by 30 ps at FF, but insertion delay, skew and
-clock transition still miss their targets. Global routing with repair has
-no overflow and leaves setup at -41 ps at SS in the flow's view
-(`runs/10_global_route.rst`, flow of commit d87581c). Detailed routing
-takes hours at this size (`runs/11_detailed_route_attempt.rst`) and has
-not finished, so fill, GDS, the final netlist and the full sign-off have
-not been reached. Each figure below names the run and commit that gave it;
-`runs/runs.rst` lists every run.
+report, a review or a failing test, named in its commit. The frozen RTL
+reached GDS for the first time with the flow of commit 55e7d6d
+(`runs/13_first_signoff.rst`), on a detailed route stopped after two
+passes (`make route DROUTE_END_ITER=1`) with 34,736 router markers: the
+full detailed route does not converge within a session, and over half of
+its markers lie in the westmost 40 um of the core
+(`runs/12_detailed_route_passes.rst`). On that database the sign-off's
+function and logic checks pass (bench, coverage, gate-level bench on the
+final netlist, equivalence, crossings, size) except mutants; its layout,
+decks and timing checks had not finished when the record was written.
+Each figure below names the run and commit that gave it; `runs/runs.rst`
+lists every run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,18 +44,19 @@ not been reached. Each figure below names the run and commit that gave it;
 | hold WNS at SS, ideal clocks | 0 | +33.0 ps | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | SLVT share | 25% of cells | 6.5% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | floorplan utilization | 46% | 45.9% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
-| scan chains | 8, every flop | 8 of 2,300 flops, shift passes after stitching | `scripts/scan_shift.py`, commit ef498d6 |
+| scan chains | 8, every flop | 8 of 2,300 or 2,301 flops, shift passes on the final netlist | `scripts/scan_shift.py`, `runs/13_first_signoff.rst`, commit 55e7d6d |
 | four-state reset | no unknown control output | 17 of 17 checks | `scripts/reset_xcheck.py`, commit ef498d6 |
-| gate-level bench | all runs pass from every start | 12 of 12 on the synthesized netlist; final netlist not built | `signoff run --only gatesim`, commit a4998a2 |
-| clk_core insertion delay | 350 ps | 463 to 595 ps at SS, 318 to 420 ps at FF | `scripts/clock_report.py` after the clock-tree stage, `runs/09_clock_tree_rework.rst`, commit f6c3dc0 |
-| clk_cfg insertion delay | 420 ps | 581 to 587 ps at SS, 351 to 355 ps at FF | same |
-| register skew | 80 ps | 132 ps at SS, 102 ps at FF | same |
-| clock transition | 80 ps | 147 ps at SS, 149 ps at FF | same |
-| SRAM clock lead at FF | 30 ps | 34 to 89 ps, all 14 SRAMs | same |
+| gate-level bench | all runs pass from every start | 12 of 12 on the synthesized and on the final netlist (24 of 24 items) | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d |
+| final netlist equal to synthesized | proved | proved (scan held off) | same |
+| clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d |
+| clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF | same |
+| register skew | 80 ps | 131 ps at SS, 91 ps at FF | same |
+| clock transition | 80 ps | 163 ps at SS, 166 ps at FF | same |
+| SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs | same |
 | hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone | same |
 | timing after global routing and repair | setup 0, hold 0 | setup -41.3 ps at SS, hold +9.7 ps at SS and +9.1 ps at FF (flow's view); hold -20.0 ps at FF in a session of FF alone | `runs/10_global_route.rst`, flow of commit d87581c |
 | global-route overflow | 0 | 0 | same |
-| detailed-route violations | 0 | 92,924 after the first pass of a variant without repair; the flow's run not finished | `runs/11_detailed_route_attempt.rst` |
+| detailed-route violations | 0 | 34,736 markers after two passes (the database signed off); 16,445 after seven passes of a full run that was stopped | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/12_detailed_route_passes.rst` |
 
 Closed:
 
@@ -72,7 +74,12 @@ Closed:
 * Clock tree with its spine, unit gates, free-register head and SRAMs hung
   on the register tree; global routing with repair and no overflow or
   antenna violation.
-* The gate-level bench passes on the synthesized netlist from every start.
+* Routing to GDS: detailed routing (shortened), fill, final netlists, DEF
+  and GDS as stages of `make`, with an ECO stage (`make eco`, not yet
+  ahead of `final`) for the routed database.
+* On the final netlist: the gate-level bench passes from every start, it
+  is proved equal to the synthesized netlist, crossings pass, and the
+  eight scan chains shift.
 
 Open:
 
@@ -87,7 +94,7 @@ Open:
   The skew left is inside the unit branches, from registers far from the
   bulk of their unit. A buffer at each SRAM's tap took 16 ps off the skew
   in a trial (`runs/09_clock_tree_rework.rst`) and is the next change to
-  the tree, once the database now in detailed routing has been signed off.
+  the tree.
 * Hold: the flow's sessions hold SS and FF together, and OpenSTA then
   gives clk_cfg the SS latency up to the divider at FF, so hold from
   clk_core into clk_cfg reads about 200 ps short at FF and the other way
@@ -95,11 +102,24 @@ Open:
   sign-off times one corner at a time.
 * Hold at FF after global routing: -20 ps in a session of FF alone, on
   scan inputs whose chain neighbours sit on other clock branches.
-* Detailed routing (two to three hours at 14 threads), fill, GDS, final
-  netlist, the gate-level bench on the final netlist, the full sign-off
-  in every mode and corner, IR drop, the hand-off views and the rev B
-  exposure count. `make signoff` and `make views` exist but have not been
-  run to their end.
+* Detailed routing: 34,736 markers after the two passes of the database
+  that was signed off; a full run was stopped after seven passes at
+  16,445, falling a few percent a pass. The markers gather at the west
+  end of the middle band, where the exchange meets the first channels and
+  the west column: a floorplan change there comes first
+  (`runs/12_detailed_route_passes.rst`).
+* Sign-off of the routed database: placement, grid, routing, power, IR
+  drop, DRC, LVS and every timing check had not finished when
+  `runs/13_first_signoff.rst` was written, so their misses are not yet
+  listed; nor are the rev B exposure count and the hand-off views of a
+  routed database. Structure failed on the two constant AXI response bits,
+  which are now listed under `[[allow]]` with their reason.
+* Hold at FF after routing, and the ECO stage on a routed database
+  (`make eco`): its repair took setup from -41 to -2 ps on the global-route
+  database in a trial, but it has not run after detailed routing.
+* The clock-tree stage names each SRAM's clock buffer and its net alike;
+  the final stage renames the nets, and the source is fixed with the next
+  clock-tree change.
 
 ## Use
 
@@ -117,7 +137,8 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the
 | `make synth` | synthesis to `build/synth/pincer_fft.v` and cells per unit |
 | `make pnr` | floorplan, scan swap, placement, scan stitch, resize |
 | `make timing` | timing and area report of the placed design |
-| `make cts`, `make groute`, `make route`, `make final` | clock tree with its repair, global routing with repair and antennas, detailed routing, fill with the final netlist, DEF and GDS |
+| `make cts`, `make groute`, `make route`, `make final` | clock tree with its repair, global routing with repair and antennas, detailed routing (`DROUTE_END_ITER=N` stops it after N+1 passes), fill with the final netlist, DEF and GDS |
+| `make eco` | post-route repair of slew, setup and hold on extracted parasitics, with incremental routing of the changed nets (not yet ahead of `final`) |
 | `make clock` | insertion delay, skew, SRAM lead and clock transition of the tree at SS and FF |
 | `make views` | hand-off views of the final database: Liberty model and SPEF for SS, FF and TT (one session each), abstract LEF, pin order, SDC, GDS and netlists, then `scripts/check_views.py` |
 | `make signoff` | rebuild to GDS, our own checks (floorplan and scan, scan shift, four-state reset, clock report, utilization, SLVT share and rev B exposure), then `signoff run signoff/pincer_fft.toml --record` |
