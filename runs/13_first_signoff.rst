@@ -101,6 +101,14 @@ The tool's lines, in the order they were printed:
            note: 1250 registers of the RTL have no partner: u_pilot_extract.ctx_offset[7][6] ...
            note: 989 registers of the final netlist have no partner: _213270_, _213271_ ...
    PASS  placement    4 of 4 items passed, 2079 s
+   FAIL  drc          3 of 19 items passed, 2508 s
+           fail rule/M4.AUX.3: 617 of 'M4 may not bend' at (29.41, 158.76) ...
+           fail rule/M4.S.1: 492 of 'Min. vertical spacing between M4 : 24nm' at (29.46, 164.14) ...
+           fail rule/M4.S.2: 1146 of 'Min. horizontal spacing between M4 : 40nm' at (26.74, 168.06) ...
+           fail rule/M5.S.2: 436 of 'Min. vertical spacing between M5 : 40nm' at (28.86, 167.79) ...
+           (12 more rules, from 2 to 86 markers each)
+           note: the deck ran on 203 of the die's 1014 windows; --seed draws others
+           note: 133095 markers lie in 18 rules that stock blocks break too, and are not judged
 
 * gatesim: the bench passes on the final netlist as on the synthesized
   one, from three random starts and from all ones, in all twelve runs.
@@ -112,21 +120,27 @@ The tool's lines, in the order they were printed:
   configuration before that entry.
 * mutants: the same seven survivors as before; the control set passes
   (three survivors of twenty).
+* drc: the deck's markers sit where the router's do, at the west end of
+  the middle band (x 18 to 30 um, y 140 to 170 um); they are the
+  unfinished detailed route, not a separate fault.
 * rtl: the final netlist is not matched to the RTL. The check's list of
   points (``build/signoff/full/rtl/points.txt``, 5,997 lines) has 2,596
   unmatched registers, 2,239 points found in one design only, 631
   unmatched macro inputs, 61 undecided registers, and 353 registers, 104
   macro inputs and 13 outputs (``ofs_bins``, ``ofs_chan``, ``ofs_phase``)
-  that differ. 989 flip-flops of the netlist carry numbered names
-  (``_213270_``), among them the register arrays such as
-  ``u_pilot_extract.ctx_offset``, so their partners can't be found, and
-  what they feed is then compared against free values. The gate-level
-  bench passes on the same netlist in every run and equiv proves it equal
-  to the synthesized one, so the first step is to keep every flip-flop's
-  name through synthesis (the tool's help names splitnets and
-  ``rename -wire`` ahead of flop mapping) and read the check again; a
+  that differ. The unmatched registers are mostly ones whose netlist name
+  is not the RTL register's: 768 are ``u_exchange.rd_data``, an output
+  that the RTL assigns from the register array ``steer_reg``, while
+  synthesis named the flip-flops after the wire (``u_exchange.rd_data[227]_reg``);
+  others are pipeline arrays of the pilot extractor and the equalizer
+  (``sums`` 160, ``acc2_mag`` 104, ``s4_*`` 68 each), and 989 flip-flops
+  carry numbered names (``_213270_``). What unmatched registers feed is
+  compared against free values, so the differing points may follow from
+  the naming alone. The gate-level bench passes on the same netlist in
+  every run and equiv proves it equal to the synthesized one; still, a
   real difference between the RTL and the netlist is not ruled out until
-  then. The change reruns synthesis and every stage after it.
+  synthesis keeps each register's own name and the check is read again.
+  That change reruns synthesis and every stage after it.
 
 Rev B exposure (``scripts/check_final.py``, one corner a session,
 extracted parasitics), against rev B's budget of 1,500 added cells::
@@ -143,11 +157,37 @@ Checks not finished at the time of this record: see the next section.
 Still running
 -------------
 
-The run's layout, decks and timing checks (macros, grid, routing, power,
-ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
-constrained, exceptions) and goals, faults and record had not printed a
-result when this record was written, about
-85 minutes into the run. Their results are not in this record.
+When this record was committed, about 80 minutes into the run, these
+checks had not printed a result: macros, grid, routing, power, ir, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, goals, faults and record; runs/signoff.csv is written only at
+the end of the run. Of the timing sessions, four of nine had written
+their reports. Their worst paths, read from the tool's own reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), in ns::
+
+   shift   SS  setup 5.5588 MET  hold 0.0280 MET
+   shift   TT  setup 5.6485 MET  hold 0.0103 MET
+   capture TT  setup 5.6485 MET  hold 0.0103 MET
+   capture FF  setup 5.6987 MET  hold 0.0029 MET
+
+These are read from the reports, not the check's verdict; the functional
+mode's sessions had not run.
+
+Hand-off views
+--------------
+
+``make DROUTE_END_ITER=1 views`` ran on the same final database, one
+OpenROAD session a corner, and ``scripts/check_views.py`` passed::
+
+   pincer_fft_ss.lib: 446 ports, 118 clock-to-output arcs
+   pincer_fft_ff.lib: 446 ports, 118 clock-to-output arcs
+   pincer_fft_tt.lib: 446 ports, 118 clock-to-output arcs
+   pincer_fft.lef: 444 signal pins, 2 supply pins
+   clock-to-output cell_carrier[0]: 594.20 ps at ss, 386.28 ps at ff
+   check_views: PASS
+
+They are views of a database with open routing violations, written so
+that integration can start on their format, not to be signed off.
 
 Open after this run
 -------------------
@@ -157,8 +197,8 @@ Open after this run
   band (``12_detailed_route_passes.rst``).
 * Clock targets as above (clock_report pending row).
 * Mutants 23 of 30 (pending row).
-* rtl: the netlist's flip-flops lose their names in synthesis (pending
-  row); synthesis keeps them next.
+* rtl: many flip-flops of the netlist do not carry their RTL register's
+  name (pending row); synthesis is to keep them next.
 * The sign-off verdict of this run is not a pass: structure failed on the
   two constant response bits before they were listed, and the checks
   still running are not judged here.

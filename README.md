@@ -111,8 +111,11 @@ Open:
 * Sign-off of the routed database: placement, grid, routing, power, IR
   drop, DRC, LVS and every timing check had not finished when
   `runs/13_first_signoff.rst` was written, so their misses are not yet
-  listed; nor are the rev B exposure count and the hand-off views of a
-  routed database. Structure failed on the two constant AXI response bits,
+  listed (shift and capture timing had met setup and hold at the corners
+  already reported). Rev B exposure on that database: 0 hold endpoints
+  under 5 ps at SS and 73 at FF, 1,368 nets over 120 ps at SS and 55 at
+  FF, against 1,500 added cells. The hand-off views of that database pass
+  `scripts/check_views.py`, but are of an unfinished route. Structure failed on the two constant AXI response bits,
   which are now listed under `[[allow]]` with their reason.
 * Hold at FF after routing, and the ECO stage on a routed database
   (`make eco`): its repair took setup from -41 to -2 ps on the global-route
