@@ -28,8 +28,10 @@ full detailed route does not converge within a session, and over half of
 its markers lie in the westmost 40 um of the core
 (`runs/12_detailed_route_passes.rst`). On that database the sign-off's
 function and logic checks pass (bench, coverage, gate-level bench on the
-final netlist, equivalence, crossings, size) except mutants; its layout,
-decks and timing checks had not finished when the record was written.
+final netlist, equivalence, crossings, size) except mutants and rtl,
+placement passes, and drc fails where the router's markers gather; the
+other layout, decks and timing checks had not finished when the record
+was written.
 Each figure below names the run and commit that gave it; `runs/runs.rst`
 lists every run.
 
