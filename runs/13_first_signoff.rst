@@ -154,24 +154,47 @@ an SLVT share of 8.6% (16,776 of 194,830 cells; 25% allowed).
 
 Checks not finished at the time of this record: see the next section.
 
-Still running
+Later results
 -------------
 
-When this record was committed, about 80 minutes into the run, these
-checks had not printed a result: macros, grid, routing, power, ir, lvs,
-corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, goals, faults and record; runs/signoff.csv is written only at
-the end of the run. Of the timing sessions, four of nine had written
-their reports. Their worst paths, read from the tool's own reports
-(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), in ns::
+The run went on after the first records were committed. These lines were
+printed later (about 2 hours 20 minutes into the run):
 
-   shift   SS  setup 5.5588 MET  hold 0.0280 MET
-   shift   TT  setup 5.6485 MET  hold 0.0103 MET
-   capture TT  setup 5.6485 MET  hold 0.0103 MET
-   capture FF  setup 5.6987 MET  hold 0.0029 MET
+.. code-block:: text
 
-These are read from the reports, not the check's verdict; the functional
-mode's sessions had not run.
+   PASS  power        3 of 3 items passed, 4797 s
+   PASS  grid         7 of 7 items passed, 6998 s
+   FAIL  lvs          6 of 7 items passed, 7754 s
+           fail shorts: 1842 shorts: VDD to VSS to _001560_ to _002272_, _001500_ to axi_wdata[16], ...
+   FAIL  electrical   10 of 19 items passed, 8447 s
+           fail slew/func/SS: 252 pins over; worst u_clock_divider.u_mux/B2 0.4846 ns (at most 0.16), u_clock_divider.u_select_inv/Y 0.4708 ns
+           fail slew/func/FF: 51 pins over; worst u_clock_divider.u_mux/A2 0.3293 ns (at most 0.16), u_cfg_reset.u_select_inv/A 0.3243 ns
+           (the same in shift and capture)
+   PASS  parasitics   3 of 3 items passed, 8465 s
+   FAIL  slack        59 of 69 items passed, 8478 s
+           fail setup/func/SS: -0.099819 ns (at least 0), u_loader.xc_word[51]_reg/QN to u_exchange.pin_wdata[3][127]_reg/D; 712 of 39122 endpoints miss, by 15.91 ns in all
+           fail hold/func/FF: -0.006113 ns (at least 0), u_pilot_extract.u_equalizer.grid_read[0][493]_reg/QN to u_butterfly.level_re[1][11]_reg/SI; 23 of 39120 endpoints miss
+           fail hold/shift/FF: -0.043762 ns (at least 0), u_axi_regs.chan_cfg[6]_reg/QN to u_loader.entry_usable[0]_reg/D; 219 of 39120 endpoints miss, by 3.09 ns in all
+           fail output_hold/shift/FF: -0.022952 ns (at least 0), u_axi_regs.axi_rdata[16]_reg/QN to axi_rdata[16]; 37 of 157 endpoints miss
+           fail hold/shift/TT: -0.013943 ns, same path; 9 endpoints miss
+           (capture as shift)
+   PASS  corners      14 of 14 items passed, 8482 s
+
+* lvs: the shorts are the unfinished route's (9,977 short markers in the
+  router's report).
+* slack: setup at SS misses by 100 ps on the exchange's write data from
+  the loader, 712 endpoints; the post-route ECO stage (``make eco``) is
+  written for this and has not run on a routed database. Hold at FF in the
+  test modes misses by 44 ps on paths from clk_cfg registers into
+  clk_core ones, the kind that the flow's two-corner sessions read
+  optimistically at FF (the clk_cfg latency up to the divider comes from
+  SS there); the repair must judge them in a session of FF alone.
+* electrical: the worst slews are on the clock divider's and the cfg
+  reset's select muxes, which the clock tree and repair leave unbuffered.
+
+At the time of this addition routing, ir, macros, clocks, sdc,
+constrained, exceptions, goals, faults and record had not printed a
+result, and runs/signoff.csv was not yet written.
 
 Hand-off views
 --------------
@@ -199,6 +222,8 @@ Open after this run
 * Mutants 23 of 30 (pending row).
 * rtl: many flip-flops of the netlist do not carry their RTL register's
   name (pending row); synthesis is to keep them next.
+* Setup at SS (-100 ps), hold at FF (-44 ps in test modes, clk_cfg into
+  clk_core), slew on the divider's muxes (pending rows).
 * The sign-off verdict of this run is not a pass: structure failed on the
   two constant response bits before they were listed, and the checks
   still running are not judged here.

@@ -29,9 +29,11 @@ its markers lie in the westmost 40 um of the core
 (`runs/12_detailed_route_passes.rst`). On that database the sign-off's
 function and logic checks pass (bench, coverage, gate-level bench on the
 final netlist, equivalence, crossings, size) except mutants and rtl,
-placement passes, and drc fails where the router's markers gather; the
-other layout, decks and timing checks had not finished when the record
-was written.
+placement, grid, power, parasitics and corners pass; drc and lvs fail on
+the unfinished route; slack fails with setup -100 ps at SS and hold
+-44 ps at FF in the test modes, and electrical on the slew of the clock
+divider's muxes. Routing, IR drop and the rest had not finished when the
+record was last written, so `runs/signoff.csv` is not yet written.
 Each figure below names the run and commit that gave it; `runs/runs.rst`
 lists every run.
 
