@@ -510,6 +510,7 @@ module pincer_fft_tb;
   int extras_offered;
   int extras_taken;
   bit source_extra;
+  bit source_zero;                              // extra beats carry zero samples
 
   always @(posedge clk_core) begin
     if (smp_valid && smp_ready) begin
@@ -570,9 +571,15 @@ module pincer_fft_tb;
         cell_hold = cell_valid && !cell_ready;
         cell_held = {2'b00, cell_last, cell_chan, cell_carrier, cell_data};
         if (ofs_valid)
-          check_offset();
+          if (own_output)
+            check_own_offset();
+          else
+            check_offset();
         if (cell_valid && cell_ready)
-          check_cell();
+          if (own_output)
+            check_own_cell();
+          else
+            check_cell();
       end
     end
   end
@@ -637,6 +644,50 @@ module pincer_fft_tb;
       end
     end
     cell_index = cell_index + 1;
+  endtask
+
+  // BENCH SYMBOL OUTPUT
+  // A symbol of zeros on a channel whose grid was filled at another size
+  // has known output. Every bin is 0, so each M(d) is 0 and the search
+  // reports d = -4, and the cleared mask sends every cell with zero data
+  // and CSI, in increasing carrier order.
+  bit   own_output;
+  logic [2:0] own_chan;
+  logic [1:0] own_size;
+  logic [1:0] own_phase;
+  int   own_cells;
+  int   own_reports;
+  int   own_next_carrier;
+
+  task automatic check_own_offset();
+    progress();
+    own_reports = own_reports + 1;
+    if (own_reports > 1 || own_cells != 0)
+      mismatch($sformatf("bench symbol: offset report %0d after %0d cell beats", own_reports, own_cells));
+    if (ofs_chan != own_chan || ofs_bins != 8'hFC || ofs_phase != own_phase)
+      mismatch($sformatf("bench symbol: offset report chan %0d bins %0d phase %0d, expected chan %0d bins -4 phase %0d",
+                         ofs_chan, $signed(ofs_bins), ofs_phase, own_chan, own_phase));
+  endtask
+
+  task automatic check_own_cell();
+    int low;
+    int high;
+    progress();
+    low = int'(cell_carrier[12:0]);
+    high = int'(cell_carrier[25:13]);
+    if (own_reports == 0)
+      mismatch("bench symbol: cell beat before its offset report");
+    if (own_cells >= cells_of(own_size)) begin
+      mismatch($sformatf("bench symbol: cell beat %0d of %0d", own_cells, cells_of(own_size)));
+    end else if (cell_data != 0 || cell_chan != own_chan || cell_last != (own_cells == cells_of(own_size) - 1)
+                 || low < own_next_carrier || high <= low || high > 1704 << own_size) begin
+      mismatch($sformatf("bench symbol: cell beat %0d got last %0b chan %0d k %0d,%0d data %h",
+                         own_cells, cell_last, cell_chan, low, high, cell_data));
+    end
+    own_next_carrier = high + 1;
+    own_cells = own_cells + 1;
+    if (own_cells == cells_of(own_size))
+      symbols_done = symbols_done + 1;
   endtask
 
   // AXI OUTPUT MONITOR
@@ -990,7 +1041,7 @@ module pincer_fft_tb;
     smp_beat = source_extra ? -1 : beat;
     if (source_extra)
       extras_offered = extras_offered + 1;
-    smp_data = beat_mem[beat][191:0];
+    smp_data = source_zero ? '0 : beat_mem[beat][191:0];
     smp_first = first;
     smp_chan = chan;
     forever begin
@@ -1221,6 +1272,8 @@ module pincer_fft_tb;
     if (ev_reset_before(i)) begin
       wait_outputs(i);
       wait_cycles(8);
+      if (run_reset_core)
+        zero_symbol_after_fold();
       core_reset_pulse(run_reset_core);
     end
 
@@ -1518,6 +1571,75 @@ module pincer_fft_tb;
     end
   endtask
 
+  // ZERO SYMBOL AFTER AN ABANDONED FOLD
+  // A 2K load abandoned in its second half leaves its last fold sums and
+  // differences in the write register, and a 4K load writes only two of
+  // its slots. The 4K symbol of zeros that abandons it must still measure
+  // B = 0, take no shift and store E_g 0. Its channel context is cleared
+  // by the core reset that follows, so the model's vectors still hold.
+  localparam int ABANDON_BEATS = 160;
+
+  task automatic zero_symbol_after_fold();
+    logic [2:0] folded;
+    logic [2:0] plain;
+    logic [31:0] value;
+    int source;
+    source = -1;
+    for (int j = 0; j < event_count && source < 0; j++)
+      if (ev_size(j) == 2'd0 && !ev_short(j))
+        source = event_beat_start[j];
+    folded = spare_channel();
+    plain = folded - 3'd1;
+    if (source < 0 || channel_used(folded) || channel_used(plain))
+      fatal("no 2K beats and spare channels for the zero symbol");
+
+    traffic_pause = 1;
+    wait (!traffic_busy);
+    set_activity(ACT_UNKNOWN, 0);
+    write_chan_cfg(folded, 2'd1, 2'd0, 1'b1);
+    write_chan_cfg(plain, 2'd2, 2'd1, 1'b1);
+
+    // loud 2K beats up to the second half, then zeros
+    source_extra = 1;
+    for (int b = 0; b < ABANDON_BEATS; b++)
+      offer_beat(source + b, b == 0, folded, 0, 0, "abandoned 2K load");
+
+    // A fold written in the cycle after the new first beat is still counted
+    // in the new symbol's bit count. The source waits until the last pair
+    // is written, so that the 4K load meets only the register's old contents.
+    source_idle();
+    wait_cycles(32);
+    own_chan = plain;
+    own_size = 2'd1;
+    own_phase = 2'd2;
+    own_cells = 0;
+    own_reports = 0;
+    own_next_carrier = 0;
+    own_output = 1;
+    source_zero = 1;
+    for (int b = 0; b < beats_of(2'd1); b++)
+      offer_beat(0, b == 0, plain, 0, 0, "zero symbol");
+    source_zero = 0;
+    source_extra = 0;
+    source_idle();
+    error_expected = error_expected | ERR_SHORT;
+
+    while (own_cells < cells_of(own_size))
+      @(core_sample);
+    wait_cycles(16);
+    own_output = 0;
+    read_value(REG_CHAN_STAT + 16'(4 * plain), "CHAN_STAT after the zero symbol", value);
+    if (value != {6'd0, 2'd3, 8'hFC, 5'd0, 2'd1, 5'd0, 4'b0100})
+      mismatch($sformatf("CHAN_STAT[%0d] after the zero symbol reads %h", plain, value));
+    read_value(REG_CHAN_EXP + 16'(4 * plain), "CHAN_EXP after the zero symbol", value);
+    if (value != 0)
+      mismatch($sformatf("CHAN_EXP[%0d] after the zero symbol reads %h, expected 0", plain, value));
+    check_error_register("after the zero symbol");
+    write_chan_cfg(folded, 2'd0, 2'd0, 1'b0);
+    write_chan_cfg(plain, 2'd0, 2'd0, 1'b0);
+    traffic_pause = 0;
+  endtask
+
   // ERROR RUN
   task automatic error_boundary(input int i);
     wait_outputs(i);
@@ -1603,6 +1725,13 @@ module pincer_fft_tb;
     write_chan_cfg(spare, 2'd0, 2'd0, 1'b0);
     source_extra = 0;
   endtask
+
+  function automatic bit channel_used(input logic [2:0] chan);
+    for (int j = 0; j < event_count; j++)
+      if (ev_chan(j) == chan)
+        return 1;
+    return 0;
+  endfunction
 
   function automatic logic [2:0] spare_channel();
     bit used [0:7];
@@ -1927,6 +2056,8 @@ module pincer_fft_tb;
     extras_offered = 0;
     extras_taken = 0;
     source_extra = 0;
+    source_zero = 0;
+    own_output = 0;
     smp_data = '0;
     smp_first = 1'b0;
     smp_chan = '0;
