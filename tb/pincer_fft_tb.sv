@@ -1745,6 +1745,36 @@ module pincer_fft_tb;
     return ev_chan(0);
   endfunction
 
+  // SINGLE-EDGE RESET WITH THE GATES CLOSED
+  // In test mode one edge in reset must reach every unit, also those whose
+  // gates RUN at 0 has closed. The loader is left dropping a symbol of a
+  // disabled channel, so a beat without smp_first after the reset is an
+  // orphan only if the loader saw that edge.
+  task automatic gated_reset();
+    logic [2:0] chan;
+    chan = spare_channel();
+    if (channel_used(chan) || chan_cfg_value[chan][0])
+      fatal("no disabled channel for the reset with the gates closed");
+    source_extra = 1;
+    offer_beat(0, 1, chan, 0, 0, "first beat of a disabled channel");
+    offer_beat(1, 0, chan, 0, 0, "beat of a disabled channel");
+    source_idle();
+    expect_write(REG_CTRL, 32'd0, 4'hF, OKAY, "CTRL write");
+    run_expected = 0;
+    wait_cycles(40);
+
+    core_reset_pulse(0);
+    wait_cycles(8);
+    expect_write(REG_CTRL, 32'd1, 4'hF, OKAY, "CTRL write");
+    run_expected = 1;
+    offer_beat(2, 0, chan, 0, 0, "beat after the reset");
+    source_extra = 0;
+    source_idle();
+    wait_cycles(8);
+    error_expected = ERR_ORPHAN;
+    check_error_register("after a single-edge reset with the gates closed");
+  endtask
+
   // every SLVERR case, with read-backs
   task automatic slave_error_cases();
     expect_read(16'h0002, SLVERR, 0, 0, "unaligned read");
@@ -2164,6 +2194,7 @@ module pincer_fft_tb;
     if (run_test_mode) begin
       slave_error_cases();
       table_write_resets();
+      gated_reset();
     end
     if (run_axi || run_reset_core || run_test_mode)
       fork
