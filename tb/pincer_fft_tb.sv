@@ -647,10 +647,9 @@ module pincer_fft_tb;
   endtask
 
   // BENCH SYMBOL OUTPUT
-  // A symbol of zeros on a channel whose grid was filled at another size
-  // has known output. Every bin is 0, so each M(d) is 0 and the search
-  // reports d = -4, and the cleared mask sends every cell with zero data
-  // and CSI, in increasing carrier order.
+  // A symbol of zeros on a channel whose grid has another size reports
+  // d = -4, since every sum is 0, and sends all its cells with zero data
+  // and CSI.
   bit   own_output;
   logic [2:0] own_chan;
   logic [1:0] own_size;
@@ -1572,11 +1571,9 @@ module pincer_fft_tb;
   endtask
 
   // ZERO SYMBOL AFTER AN ABANDONED FOLD
-  // A 2K load abandoned in its second half leaves its last fold sums and
-  // differences in the write register, and a 4K load writes only two of
-  // its slots. The 4K symbol of zeros that abandons it must still measure
-  // B = 0, take no shift and store E_g 0. Its channel context is cleared
-  // by the core reset that follows, so the model's vectors still hold.
+  // The abandoned 2K load leaves its last fold in the write register, of
+  // which a 4K load writes only two slots, and the 4K symbol of zeros must
+  // still store E_g 0. The core reset that follows clears both contexts.
   localparam int ABANDON_BEATS = 160;
 
   task automatic zero_symbol_after_fold();
@@ -1584,6 +1581,8 @@ module pincer_fft_tb;
     logic [2:0] plain;
     logic [31:0] value;
     int source;
+
+    // spare channels
     source = -1;
     for (int j = 0; j < event_count && source < 0; j++)
       if (ev_size(j) == 2'd0 && !ev_short(j))
@@ -1599,7 +1598,7 @@ module pincer_fft_tb;
     write_chan_cfg(folded, 2'd1, 2'd0, 1'b1);
     write_chan_cfg(plain, 2'd2, 2'd1, 1'b1);
 
-    // loud 2K beats up to the second half, then zeros
+    // 2K load into its second half
     source_extra = 1;
     for (int b = 0; b < ABANDON_BEATS; b++)
       offer_beat(source + b, b == 0, folded, 0, 0, "abandoned 2K load");
@@ -1609,6 +1608,8 @@ module pincer_fft_tb;
     // is written, so that the 4K load meets only the register's old contents.
     source_idle();
     wait_cycles(32);
+
+    // zero symbol
     own_chan = plain;
     own_size = 2'd1;
     own_phase = 2'd2;
@@ -1624,6 +1625,7 @@ module pincer_fft_tb;
     source_idle();
     error_expected = error_expected | ERR_SHORT;
 
+    // context after the last cell
     while (own_cells < cells_of(own_size))
       @(core_sample);
     wait_cycles(16);
@@ -1746,15 +1748,15 @@ module pincer_fft_tb;
   endfunction
 
   // SINGLE-EDGE RESET WITH THE GATES CLOSED
-  // In test mode one edge in reset must reach every unit, also those whose
-  // gates RUN at 0 has closed. The loader is left dropping a symbol of a
-  // disabled channel, so a beat without smp_first after the reset is an
-  // orphan only if the loader saw that edge.
+  // The loader is left dropping a disabled channel's symbol behind a closed
+  // gate, so the next beat is an orphan only if the loader saw the one edge.
   task automatic gated_reset();
     logic [2:0] chan;
     chan = spare_channel();
     if (channel_used(chan) || chan_cfg_value[chan][0])
       fatal("no disabled channel for the reset with the gates closed");
+
+    // dropped symbol, gates closed
     source_extra = 1;
     offer_beat(0, 1, chan, 0, 0, "first beat of a disabled channel");
     offer_beat(1, 0, chan, 0, 0, "beat of a disabled channel");
@@ -1763,6 +1765,7 @@ module pincer_fft_tb;
     run_expected = 0;
     wait_cycles(40);
 
+    // one edge in reset, then an orphan
     core_reset_pulse(0);
     wait_cycles(8);
     expect_write(REG_CTRL, 32'd1, 4'hF, OKAY, "CTRL write");
