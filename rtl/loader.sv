@@ -521,10 +521,18 @@ module loader (
     end
   end
 
+  // A write issued in the cycle of a first beat belongs to the abandoned symbol, whether a fold
+  // or a plain beat, and reaches the banks after the count has restarted, so it is not counted.
+  logic write_abandoned;
+
+  always_ff @(posedge clk) begin
+    write_abandoned <= first_beat;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || first_beat) begin
       fold_or <= '0;
-    end else if (write_q && write_measure) begin
+    end else if (write_q && write_measure && !write_abandoned) begin
       fold_or <= fold_or | written_or;
     end
   end
