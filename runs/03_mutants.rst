@@ -93,6 +93,17 @@ shifted further than specified, and its cells and E_g differ from the
 model. The bench step now waits 32 cycles before the zero symbol, so the
 runs pass on this RTL and none of them covers the case.
 
+A second step follows it in ``reset_core`` and ``reset_core +both`` and
+keeps the race. It sends two zero symbols to channels of their own, each
+with its first beat in the cycle after the last beat of the load it
+abandons. After 160 beats of 2K that beat meets the last fold, and after 48
+beats of a 4K load, where ``smp_ready`` stays high, it meets the plain write
+of the beat before, as a probe in a scratch copy of the loader showed. On
+the RTL of commit 8154bf0 both runs fail, with CHAN_EXP reading a grid
+exponent of 2 after the first zero symbol and 3 after the second. They pass
+with the loader that leaves a write issued in the cycle of a first beat out
+of the new symbol's bit count.
+
 Survivors
 ---------
 

@@ -1271,8 +1271,10 @@ module pincer_fft_tb;
     if (ev_reset_before(i)) begin
       wait_outputs(i);
       wait_cycles(8);
-      if (run_reset_core)
+      if (run_reset_core) begin
         zero_symbol_after_fold();
+        zero_symbols_without_gap();
+      end
       core_reset_pulse(run_reset_core);
     end
 
@@ -1639,6 +1641,96 @@ module pincer_fft_tb;
     check_error_register("after the zero symbol");
     write_chan_cfg(folded, 2'd0, 2'd0, 1'b0);
     write_chan_cfg(plain, 2'd0, 2'd0, 1'b0);
+    traffic_pause = 0;
+  endtask
+
+  // ZERO SYMBOLS WITHOUT A GAP
+  // Each zero symbol's first beat is offered in the cycle after the last beat
+  // of the load it abandons, so that it meets a write of that load. After
+  // the 2K beats it is the last fold, and in a 4K load, where smp_ready stays
+  // high, it is the plain write of the beat before. Neither write belongs to
+  // the zero symbol, which must still store E_g 0.
+  localparam int PLAIN_ABANDON_BEATS = 48;
+
+  task automatic send_zero_symbol(input logic [2:0] chan, input logic [1:0] phase);
+    own_chan = chan;
+    own_size = 2'd1;
+    own_phase = phase;
+    own_cells = 0;
+    own_reports = 0;
+    own_next_carrier = 0;
+    own_output = 1;
+    source_zero = 1;
+    for (int b = 0; b < beats_of(2'd1); b++)
+      offer_beat(0, b == 0, chan, 0, 0, "zero symbol without a gap");
+    source_zero = 0;
+    source_idle();
+    error_expected = error_expected | ERR_SHORT;
+    while (own_cells < cells_of(own_size))
+      @(core_sample);
+    wait_cycles(16);
+    own_output = 0;
+  endtask
+
+  task automatic check_zero_context(input logic [2:0] chan, input logic [3:0] mask,
+                                    input logic [1:0] phase, input string label);
+    logic [31:0] value;
+    read_value(REG_CHAN_STAT + 16'(4 * chan), {"CHAN_STAT ", label}, value);
+    if (value != {6'd0, phase, 8'hFC, 5'd0, 2'd1, 5'd0, mask})
+      mismatch($sformatf("CHAN_STAT[%0d] %s reads %h", chan, label, value));
+    read_value(REG_CHAN_EXP + 16'(4 * chan), {"CHAN_EXP ", label}, value);
+    if (value != 0)
+      mismatch($sformatf("CHAN_EXP[%0d] %s reads %h, expected 0", chan, label, value));
+  endtask
+
+  task automatic zero_symbols_without_gap();
+    logic [2:0] folded;
+    logic [2:0] first_zero;
+    logic [2:0] second_zero;
+    int source;
+
+    // spare channels
+    source = -1;
+    for (int j = 0; j < event_count && source < 0; j++)
+      if (ev_size(j) == 2'd0 && !ev_short(j))
+        source = event_beat_start[j];
+    folded = spare_channel() - 3'd2;
+    first_zero = folded - 3'd1;
+    second_zero = folded - 3'd2;
+    if (source < 0 || channel_used(folded) || channel_used(first_zero) || channel_used(second_zero))
+      fatal("no 2K beats and spare channels for the zero symbols without a gap");
+
+    traffic_pause = 1;
+    wait (!traffic_busy);
+    set_activity(ACT_UNKNOWN, 0);
+    write_chan_cfg(folded, 2'd0, 2'd0, 1'b1);
+    write_chan_cfg(first_zero, 2'd1, 2'd1, 1'b1);
+    write_chan_cfg(second_zero, 2'd3, 2'd1, 1'b1);
+    source_extra = 1;
+
+    // first beat on a fold
+    // ABANDON_BEATS must stay even. After an odd count the last beat waits
+    // for its partner, and no fold is issued with the first beat.
+    for (int b = 0; b < ABANDON_BEATS; b++)
+      offer_beat(source + b, b == 0, folded, 0, 0, "2K load before a zero symbol");
+    send_zero_symbol(first_zero, 2'd1);
+    check_zero_context(first_zero, 4'b0010, 2'd2, "after a zero symbol on a fold");
+    check_error_register("after a zero symbol on a fold");
+
+    // first beat on a plain write
+    // The abandoned 4K load goes to the first zero symbol's channel, whose
+    // phase it advances and whose context it leaves alone.
+    for (int b = 0; b < PLAIN_ABANDON_BEATS; b++)
+      offer_beat(source + b, b == 0, first_zero, 0, 0, "4K load before a zero symbol");
+    send_zero_symbol(second_zero, 2'd3);
+    check_zero_context(second_zero, 4'b1000, 2'd0, "after a zero symbol on a plain write");
+    check_zero_context(first_zero, 4'b0010, 2'd3, "after an abandoned 4K load");
+    check_error_register("after a zero symbol on a plain write");
+
+    source_extra = 0;
+    write_chan_cfg(folded, 2'd0, 2'd0, 1'b0);
+    write_chan_cfg(first_zero, 2'd0, 2'd0, 1'b0);
+    write_chan_cfg(second_zero, 2'd0, 2'd0, 1'b0);
     traffic_pause = 0;
   endtask
 
