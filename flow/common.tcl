@@ -68,6 +68,9 @@ proc load_stage {} {
   read_sdc [stage_env SDC]
   setup_design
   setup_layers
+  # The padding lives in the session, not the database: each stage sets it
+  # again for its detailed_placement.
+  set_placement_padding -global -left $::legal_pad_sites -right $::legal_pad_sites
 }
 
 proc save_stage {} {

@@ -17,7 +17,7 @@ if {$place_timing_driven} {
 } else {
   global_placement -routability_driven -density $place_density
 }
-set_placement_padding -global -left 0 -right 0
+set_placement_padding -global -left $legal_pad_sites -right $legal_pad_sites
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -70,7 +70,13 @@ set clock_layers {M4 M7}         ;# the platform's clock layers
 # PLACEMENT
 set place_density 0.60           ;# the platform's target, cells cluster without crowding the channels
 set band_max_density 45          ;# percent, the middle band is wire-bound between the two macro rows
-set place_pad_sites 1            ;# one site each side while spreading, for pin access on M1
+# Padding in sites on each side of every cell. With none in legalization the
+# cells abutted, and the router's first pass met over 90,000 markers spread over
+# every area that holds cells, most of them on M2 between the pins of
+# neighbouring cells. The global placer spreads with a wider pad, so that the
+# legalizer finds the room for its own in place.
+set place_pad_sites 3            ;# global placement
+set legal_pad_sites 2            ;# every detailed_placement of every stage
 set dpl_max_displacement {60 60}    ;# um; the default 27 um by 27 um window left two repair buffers unplaced
 set place_timing_driven 0         ;# the virtual repairs of timing-driven placement take over 30 minutes at 140,000 cells
 set place_timing_overflows {60 30}  ;# reweighting points of timing-driven placement, two to bound run time
