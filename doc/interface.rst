@@ -160,9 +160,11 @@ Clock phase
 
 ``axi_phase`` is high in the ``clk_core`` cycle that ends with a rising
 edge of the chip's 500 MHz register clock, and low in the cycle that ends
-with its falling edge. ``clk_cfg`` rises at the ``clk_core`` edge that
-samples ``axi_phase`` high, which is the edge at which the chip's register
-clock rises. Because the divider follows ``axi_phase`` every cycle and
+with its falling edge. ``axi_phase`` is sampled by a port register, and
+``clk_cfg`` rises at the ``clk_core`` edge after one that sampled it low.
+With ``axi_phase`` toggling every cycle, that is the edge at which it is
+high, where the chip's register clock rises; a change of phase is followed
+one cycle later. Because the divider follows ``axi_phase`` every cycle and
 has no reset, ``clk_cfg`` runs through a reset of either domain. In the
 testbench ``axi_phase`` toggles every ``clk_core`` cycle, and the AXI4-Lite
 master runs on the rising edges of ``clk_cfg``.

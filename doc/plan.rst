@@ -509,8 +509,11 @@ Clocks
 
 ``clk_core`` (1.0 GHz) enters at the southwest corner. ``clk_cfg``
 (500 MHz) clocks the AXI4-Lite registers. It is made by one flop in
-``clock_divider``, clocked by ``clk_core``, that has no reset and loads the
-input ``axi_phase`` every cycle. Because the chip's own divide-by-two drives
+``clock_divider`` at the root of the tree, clocked by ``clk_core``, that has
+no reset and loads the phase every cycle. ``axi_phase`` itself is taken by
+an ordinary ``clk_core`` port register, clocked with the other port
+registers, and the divider's flop loads that register's inverse, which, with
+``axi_phase`` toggling every cycle, is the phase of the current cycle. Because the chip's own divide-by-two drives
 ``axi_phase``, ``clk_cfg`` keeps running and stays in phase with the chip's
 AXI4-Lite master through a reset of either domain. In ``test_mode`` a clock
 mux in ``clock_divider`` passes ``clk_core`` to the ``clk_cfg`` tree, so

@@ -58,9 +58,24 @@ module pincer_fft (
   logic core_rst_n;
   logic cfg_rst_n;
 
+  // PHASE PORT REGISTER
+  // axi_phase is taken by an ordinary clk_core register, clocked with the other
+  // port registers, and the divider's flop at the tree root loads this
+  // register's inverse. Since axi_phase toggles every cycle, the inverse of the
+  // previous cycle's phase is this cycle's phase, and clk_cfg rises at the same
+  // clk_core edge as when the divider's flop took axi_phase itself; a change of
+  // phase is followed one cycle later. Sampled at the tree root, the port was
+  // clocked 290 ps ahead of the other port registers, over the 50 ps that port
+  // registers may differ from their mean (sign-off clocks check, port skew).
+  logic phase_n_q;
+
+  always_ff @(posedge clk_core) begin
+    phase_n_q <= !axi_phase;
+  end
+
   clock_divider u_clock_divider (
     .clk_core  (clk_core),
-    .phase     (axi_phase),
+    .phase     (phase_n_q),
     .test_mode (test_mode),
     .clk_cfg   (clk_cfg)
   );
