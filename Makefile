@@ -95,13 +95,20 @@ ROUTE_COMMAND := export DROUTE_END_ITER=$(DROUTE_END_ITER) && $(call openroad,dr
 
 # The ECO reads the SPEF of the routed database from a session of its own,
 # since extraction drops the router's patches from the database it reads.
-# DROUTE_END_ITER also bounds its detailed routing.
+# DROUTE_END_ITER also bounds its detailed routing. Its functional round is
+# followed by a test round under the capture SDC, which reads the SPEF that
+# the first round wrote.
 ECO_INPUTS := $(CTS_SETUP) flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(PNR)/6_route.odb
 SETTINGS_eco := DROUTE_END_ITER=$(DROUTE_END_ITER)
 ECO_COMMAND := cp flow/extract.tcl $(LOGS)/extract.tcl && IN=$(PNR)/6_route.odb SPEF=$(PNR)/6_route.spef \
   $(OPENROAD) $(LOGS)/extract.tcl 2>&1 | tee $(LOGS)/extract.log \
-  && export SPEF=$(PNR)/6_route.spef DROUTE_END_ITER=$(DROUTE_END_ITER) \
-  && $(call openroad,eco,$(PNR)/6_route.odb,$(PNR)/6_eco.odb)
+  && export DROUTE_END_ITER=$(DROUTE_END_ITER) \
+  && export SPEF=$(PNR)/6_route.spef ECO_MODE=func \
+  && $(call openroad,eco,$(PNR)/6_route.odb,$(PNR)/6_eco_func.odb) \
+  && cp flow/eco.tcl $(LOGS)/eco_test.tcl \
+  && IN=$(PNR)/6_eco_func.odb OUT=$(PNR)/6_eco.odb SDC=constraints/capture.sdc SPEF=$(PNR)/6_eco_func.spef \
+  ECO_MODE=test REPORTS=$(REPORTS)/eco_test SCAN_EXCLUDE=$(SCAN_EXCLUDE) \
+  $(OPENROAD) $(LOGS)/eco_test.tcl 2>&1 | tee $(LOGS)/eco_test.log
 
 FINAL_INPUTS := $(CTS_SETUP) flow/finish.tcl scripts/stream_gds.py $(CONSTRAINTS) $(PNR)/6_eco.odb
 FINAL_OUTPUTS := $(FINAL_ODB) $(PNR)/6_final.v $(PNR)/6_final_pg.v $(PNR)/6_final.def $(PNR)/6_final.gds

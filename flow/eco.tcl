@@ -48,14 +48,29 @@ if {!$routed} {
 }
 read_routed_parasitics [stage_env SPEF]
 
-# Same reason as at global route: with SS and FF in one session, clk_cfg
-# gets the SS latency up to the divider at FF too, so hold from clk_core into
-# clk_cfg reads about 200 ps short at FF where a session of FF alone meets it.
-# Sign-off times each corner alone.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-# The test modes' earlier register clock, as at global route
-set_clock_uncertainty -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core] 55
-puts "eco: before"
+# MODE
+# The stage runs twice. The functional round repairs slew, setup and hold
+# under the functional SDC. The test round reads the capture SDC with scan_en
+# left free, so that capture and shift paths are both timed, and repairs hold
+# only. In the test modes the register clock bypasses the divider's flop and
+# reaches the clk_cfg registers earlier, and sign-off found hold 43.8 ps short
+# there at FF, and axi_rdata's output hold 23 ps short, while the functional
+# mode met both (runs/15_complete_signoff.rst). The test modes have one clock,
+# so SS and FF in one session time them as sign-off does.
+set eco_mode [stage_env ECO_MODE]
+if {$eco_mode ni {func test}} {
+  error "eco: ECO_MODE must be func or test, not $eco_mode"
+}
+if {$eco_mode eq "func"} {
+  # Same reason as at global route: with SS and FF in one session, clk_cfg
+  # gets the SS latency up to the divider at FF too, so hold from clk_core
+  # into clk_cfg reads about 200 ps short at FF where a session of FF alone
+  # meets it. Sign-off times each corner alone.
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+  # The test modes' earlier register clock, as at global route
+  set_clock_uncertainty -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core] 55
+}
+puts "eco ($eco_mode): before"
 report_slack_summary
 
 # STATE BEFORE THE EDITS
@@ -93,9 +108,11 @@ set cells_before [llength [$block getInsts]]
 
 # REPAIR
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
-  -skip_gate_cloning -skip_buffer_removal
+if {$eco_mode eq "func"} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
+    -skip_gate_cloning -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement -max_displacement $eco_max_displacement
 check_placement -verbose
@@ -141,7 +158,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef_after [file rootname [stage_env OUT]].spef
 write_spef $spef_after
 read_routed_parasitics $spef_after
-puts "eco: after"
+puts "eco ($eco_mode): after"
 report_slack_summary
 report_clock_summary
 report_design_area
