@@ -26,9 +26,12 @@ set cts_setup_margin 10          ;# ps
 # With 0.05 on both, 16 were left after ten rounds; with none, the overflow
 # was gone after three. M2 and M3 keep room for the cells' pin access: with
 # 0.15 and 0.05 there (42% and 34% used), detailed routing met 56,117
-# violations in the first half of its first pass, so they now take 0.3 and
-# 0.2, which the global route's usage leaves room for.
-set groute_adjustments {M2 0.3 M3 0.2 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
+# violations in the first half of its first pass. With 0.3 and 0.2 the first
+# pass still left 94,203 markers, most on M2 and M3 between signals over every
+# area that holds cells, while M3 carried 583 mm of wire and M7 98 mm and the
+# global route used 27% of all resources. M2 and M3 now take 0.6 and 0.45, so
+# that the longer wires go up.
+set groute_adjustments {M2 0.6 M3 0.45 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
 set groute_iterations 50
 set antenna_iterations 3
 
