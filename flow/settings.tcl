@@ -74,9 +74,11 @@ set band_max_density 45          ;# percent, the middle band is wire-bound betwe
 # cells abutted, and the router's first pass met over 90,000 markers spread over
 # every area that holds cells, most of them on M2 between the pins of
 # neighbouring cells. The global placer spreads with a wider pad, so that the
-# legalizer finds the room for its own in place.
+# legalizer finds the room for its own in place. With two sites in
+# legalization, resize's second legalization found no place for a repair
+# buffer within its 60 um window.
 set place_pad_sites 3            ;# global placement
-set legal_pad_sites 2            ;# every detailed_placement of every stage
+set legal_pad_sites 1            ;# every detailed_placement of every stage
 set dpl_max_displacement {60 60}    ;# um; the default 27 um by 27 um window left two repair buffers unplaced
 set place_timing_driven 0         ;# the virtual repairs of timing-driven placement take over 30 minutes at 140,000 cells
 set place_timing_overflows {60 30}  ;# reweighting points of timing-driven placement, two to bound run time
