@@ -19,22 +19,6 @@ set sram_lead_passes 4
 set hold_margin 10               ;# ps
 set cts_setup_margin 10          ;# ps
 
-# GLOBAL ROUTE
-# Capacity taken off each layer. With 0.2 and more, M4 and M6 overflowed at the
-# mouths of the SRAM pin channels (1,159 and 840 of 2,326 after two rounds),
-# where the pins' signals turn east, while no vertical layer was half used.
-# With 0.05 on both, 16 were left after ten rounds; with none, the overflow
-# was gone after three. M2 and M3 keep room for the cells' pin access: with
-# 0.15 and 0.05 there (42% and 34% used), detailed routing met 56,117
-# violations in the first half of its first pass. With 0.3 and 0.2 the first
-# pass still left 94,203 markers, most on M2 and M3 between signals over every
-# area that holds cells, while M3 carried 583 mm of wire and M7 98 mm and the
-# global route used 27% of all resources. M2 and M3 now take 0.6 and 0.45, so
-# that the longer wires go up.
-set groute_adjustments {M2 0.6 M3 0.45 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
-set groute_iterations 50
-set antenna_iterations 3
-
 # DETAILED ROUTE
 set droute_end_iteration 64
 
