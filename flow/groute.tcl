@@ -18,9 +18,11 @@ set reports [reports_dir]
 # violations in the first half of its first pass. With 0.3 and 0.2 the first
 # pass still left 94,203 markers, most on M2 and M3 between signals over every
 # area that holds cells, while M3 carried 583 mm of wire and M7 98 mm and the
-# global route used 27% of all resources. M2 and M3 now take 0.6 and 0.45, so
-# that the longer wires go up.
-set groute_adjustments {M2 0.6 M3 0.45 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
+# global route used 27% of all resources. With 0.6 and 0.45 the global route
+# still had overflow after 37 extra rounds. With 0.45 and 0.3 it had none
+# after 19, M2 carried 19% less, and the first pass had 16% fewer markers at
+# 30% (21,748 against 25,998).
+set groute_adjustments {M2 0.45 M3 0.3 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
 set groute_iterations 50
 set antenna_iterations 3
 
