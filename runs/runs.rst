@@ -211,3 +211,43 @@ The mutant runs are in ``03_mutants.rst``.
      - 94,203 after the first pass
      - 22,522 (resize, taps included)
      - ``16_west_pins.rst``
+   * - legalization padded one site, on the tree of 2b19891
+     - ef498d6 (flow of 2b19891)
+     - clock tree; padded legalization, global route without repair and the first router pass to 30%, outside the flow
+     - -84.3 (tree, SS only)
+     -
+     -
+     - 0
+     - 30,295 at 30% of the first pass
+     -
+     - ``17_padding_and_layers.rst``
+   * - global route 0.45 on M2, 0.3 on M3, on the tree of 2b19891
+     - ef498d6 (flow of 2b19891)
+     - clock tree; global route without repair and the first router pass to 50%, outside the flow
+     -
+     -
+     -
+     - 0
+     - 21,748 at 30%, 36,206 at 50% of the first pass
+     -
+     - ``17_padding_and_layers.rst``
+   * - cells padded in placement
+     - 8154bf0 (flow of 38e7124)
+     - resize
+     - +1.0 (resize)
+     - 0
+     -
+     -
+     -
+     - 22,428 (resize, taps included)
+     - ``17_padding_and_layers.rst``
+   * - cells padded in placement
+     - d6d8c45 (flow of fcc5fdd)
+     - resize
+     - -54.7 (resize)
+     - -0.05
+     -
+     -
+     -
+     - 22,566 (resize, taps included)
+     - ``17_padding_and_layers.rst``

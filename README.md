@@ -32,23 +32,29 @@ constrained, exceptions and macros), mutants, rtl, drc, lvs, slack and
 electrical open, and routing and clocks failed. Every miss is listed in
 `signoff/pending` with its figure.
 
-The flow has changed since that database and has not yet been run to GDS
-again: synthesis now keeps each unpacked array's words
-(`runs/14_register_names.rst`), repair buffers the test_mode net, the SRAM
-clock nets get their own names, the ECO stage runs ahead of `final`, the
-repair at global route holds clk_cfg-to-clk_core paths 50 ps above the SDC
-for the test modes, and the pin placer keeps pins 0.4 um apart
-(`runs/16_west_pins.rst`). Each figure below names the run and commit that
-gave it; `runs/runs.rst` lists every run.
+The RTL has changed twice since the freeze, each time for a reason named
+in its commit: `axi_phase` is taken by a port register ahead of the
+divider's flop (8154bf0, for the clocks check's port skew), and the
+loader's bit count leaves out the write issued with a first beat (d6d8c45,
+for a failing bench step). The bench has three new steps
+(`runs/03_mutants.rst`). The flow has changed since the signed-off
+database and has not yet been run to GDS again: synthesis keeps each
+unpacked array's words (`runs/14_register_names.rst`), repair buffers the
+test_mode net, the SRAM clock nets get their own names, the pin placer
+keeps pins 0.4 um apart (`runs/16_west_pins.rst`), cells are padded in
+placement, the global route takes more capacity off M2 and M3, and the ECO
+stage runs a second, test-mode hold round ahead of `final`
+(`runs/17_padding_and_layers.rst`). Each figure below names the run and
+commit that gave it; `runs/runs.rst` lists every run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | 8K symbol, first beat to last cell | 20,000 cycles | 18,736 | bench `workload`, commit ef498d6 |
-| bench runs | all pass | 12 of 12 | `make bench`, commit ef498d6 |
-| line and branch coverage | 90% each | 99.0% and 98.2% | `make coverage`, commit ef498d6 |
-| mutants caught | 85% of 30, 70% of 20 | 77% (23 of 30); control set passes | `make mutants`, commit a4998a2 (RTL of ef498d6) |
+| bench runs | all pass | 12 of 12 | `make bench`, commit ef498d6; bench of 353c7fc with the loader of d6d8c45 |
+| line and branch coverage | 90% each | 99.0% and 98.3% | `signoff run --only coverage`, bench of 353c7fc with the loader of d6d8c45 |
+| mutants caught | 85% of 30, 70% of 20 | 80% (24 of 30); control set passes | `signoff run --only mutants`, RTL of 8154bf0 with the bench of 4bb15b6 (`runs/03_mutants.rst`) |
 | synthesized logic cells | about 50,000 (plan) | 135,446; 134,348 with the synthesis of fab3d7a | `make synth`, commits ef498d6 and fab3d7a |
-| placed setup WNS at SS, ideal clocks | -50 ps (placement bar) | +16.2 ps; -42.4 ps with the flow of 2b19891 | `runs/07_rtl_freeze.rst`, commit ef498d6; `runs/16_west_pins.rst` |
+| placed setup WNS at SS, ideal clocks | -50 ps (placement bar) | +16.2 ps; -42.4 ps with the flow of 2b19891; +1.0 ps with cells padded (flow of 38e7124, RTL of 8154bf0) and -54.7 ps with the same flow on the RTL of d6d8c45 | `runs/07_rtl_freeze.rst`, commit ef498d6; `runs/16_west_pins.rst`; `runs/17_padding_and_layers.rst` |
 | hold WNS at SS, ideal clocks | 0 | +33.0 ps | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | SLVT share | 25% of cells | 6.5% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | floorplan utilization | 46% | 45.9% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
@@ -101,8 +107,13 @@ Closed:
 
 Open:
 
-* Mutants: 23 of 30 caught, 26 needed (`signoff/pending`); the seven left are
-  argued unobservable in `runs/03_mutants.rst` but not proved by the tool.
+* Mutants: 24 of 30 caught on the RTL of 8154bf0, 26 needed
+  (`signoff/pending`); the six left are argued unobservable in
+  `runs/03_mutants.rst` (one is logically equivalent) but not proved by the
+  tool. The RTL of d6d8c45 has not yet had its own mutant run.
+* The loader's bit count fix (d6d8c45) and the phase port register
+  (8154bf0) have passed the bench and coverage on RTL, but no netlist or
+  layout with them has been signed off yet.
 * Size: 2.7 times the planned 50,000 cells (`runs/01_trial_synthesis.rst`),
   and four multipliers are kept although the plan's rule would pick two.
   The locked limits file plans 100,000 cells, not the requirements' 50,000.
@@ -128,9 +139,10 @@ Open:
   edge. Neither a 60 um west column nor pins 0.4 um apart changed the
   router's first pass (93,475 before, 94,203 with the pins spread), whose
   markers cover every part of the core that holds cells, most of them on
-  M2 between signals; M2 and pin access, and the straps' via stacks on M3
-  and M4, come next
-  (`runs/16_west_pins.rst`). The 60 um column cost about 50 ps of setup
+  M2 between signals (`runs/16_west_pins.rst`). More capacity taken off M2
+  and M3 in the global route gave 16% fewer markers at 30% of the first
+  pass; padding in legalization alone gave more; cells are now padded from
+  global placement on (`runs/17_padding_and_layers.rst`). The 60 um column cost about 50 ps of setup
   at placement and was taken back; the pin spacing stays. Sign-off's
   routing, drc and lvs checks fail on the unfinished route.
 * Sign-off misses of the routed database of 55e7d6d
