@@ -40,6 +40,13 @@ Mutant check
      - 17 caught (85%)
      - the single-edge reset with the gates closed catches no drawn mutant,
        and the same six survive
+   * - commit d6d8c45
+     - commit 353c7fc
+     - 24 caught (80%)
+     - 17 caught (85%)
+     - the loader's bit-count fix and the steps with no idle gap left the
+       draw and its six survivors as they were (``make mutants``, 4 cores,
+       16 minutes)
 
 The first attempts stopped before any mutant: with no mutant on, the RTL as
 Yosys reads it failed the bench. Running each unit's Yosys reading in

@@ -52,7 +52,7 @@ commit that gave it; `runs/runs.rst` lists every run.
 | 8K symbol, first beat to last cell | 20,000 cycles | 18,736 | bench `workload`, commit ef498d6 |
 | bench runs | all pass | 12 of 12 | `make bench`, commit ef498d6; bench of 353c7fc with the loader of d6d8c45 |
 | line and branch coverage | 90% each | 99.0% and 98.3% | `signoff run --only coverage`, bench of 353c7fc with the loader of d6d8c45 |
-| mutants caught | 85% of 30, 70% of 20 | 80% (24 of 30); control set passes | `signoff run --only mutants`, RTL of 8154bf0 with the bench of 4bb15b6 (`runs/03_mutants.rst`) |
+| mutants caught | 85% of 30, 70% of 20 | 80% (24 of 30); control set passes | `make mutants`, RTL of d6d8c45 with the bench of 353c7fc, and RTL of 8154bf0 with the bench of 4bb15b6 (`runs/03_mutants.rst`) |
 | synthesized logic cells | about 50,000 (plan) | 135,446; 134,348 with the synthesis of fab3d7a | `make synth`, commits ef498d6 and fab3d7a |
 | placed setup WNS at SS, ideal clocks | -50 ps (placement bar) | +16.2 ps; -42.4 ps with the flow of 2b19891; +1.0 ps with cells padded (flow of 38e7124, RTL of 8154bf0) and -54.7 ps with the same flow on the RTL of d6d8c45 | `runs/07_rtl_freeze.rst`, commit ef498d6; `runs/16_west_pins.rst`; `runs/17_padding_and_layers.rst` |
 | hold WNS at SS, ideal clocks | 0 | +33.0 ps | `runs/07_rtl_freeze.rst`, commit ef498d6 |
@@ -107,10 +107,10 @@ Closed:
 
 Open:
 
-* Mutants: 24 of 30 caught on the RTL of 8154bf0, 26 needed
+* Mutants: 24 of 30 caught on the RTL of d6d8c45, 26 needed
   (`signoff/pending`); the six left are argued unobservable in
   `runs/03_mutants.rst` (one is logically equivalent) but not proved by the
-  tool. The RTL of d6d8c45 has not yet had its own mutant run.
+  tool.
 * The loader's bit count fix (d6d8c45) and the phase port register
   (8154bf0) have passed the bench and coverage on RTL, but no netlist or
   layout with them has been signed off yet.
