@@ -40,6 +40,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The tree builder moves a generated clock's source toward its sinks. It took
+# the divider's mux 190 um north-east of the flop and inverter that drive it,
+# and their INVx1 outputs then reached the mux with over 480 ps of slew at SS.
+# The mux is held in the row while the tree is built.
+set divider_mux [$block findInst u_clock_divider.u_mux]
+$divider_mux setPlacementStatus FIRM
+
 # SPINE
 # Buffers run north from clk_core at the southwest corner to the middle band,
 # then east along it to the core centre, evenly spaced.
@@ -113,6 +120,7 @@ estimate_parasitics -placement
 
 # Every clock pin must still be on a net after the tree builder.
 check_clock_pins
+$divider_mux setPlacementStatus PLACED
 
 # DIVIDER
 # The divider's flop and the test mux take the clock from the end of the
