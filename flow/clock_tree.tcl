@@ -206,6 +206,20 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# HOLD REPAIR EXCEPTIONS
+# With SS and FF in one session, OpenSTA gives clk_cfg the SS latency up to the
+# divider at FF too, so hold from clk_core into clk_cfg reads about 200 ps short
+# at FF where a session of FF alone meets it. Repair leaves those paths alone,
+# and sign-off times each corner alone. In the test modes the register clock
+# bypasses the divider's flop and reaches the clk_cfg registers earlier, where
+# sign-off found hold from clk_cfg into clk_core 43.8 ps short at FF while the
+# functional mode met it, so functional repair holds those paths 50 ps above
+# the SDC's 5 ps.
+proc functional_hold_exceptions {} {
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+  set_clock_uncertainty -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core] 55
+}
+
 # REPORTS
 proc report_clock_summary {} {
   foreach scene {ss ff} {

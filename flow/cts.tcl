@@ -200,6 +200,7 @@ if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY) eq "1"} {
 set ::clock_tree_built 1
 read_sdc [stage_env SDC]
 free_scan_enable
+functional_hold_exceptions
 detailed_placement -max_displacement $dpl_max_displacement
 estimate_parasitics -placement
 report_clock_summary

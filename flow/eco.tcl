@@ -62,13 +62,7 @@ if {$eco_mode ni {func test}} {
   error "eco: ECO_MODE must be func or test, not $eco_mode"
 }
 if {$eco_mode eq "func"} {
-  # Same reason as at global route: with SS and FF in one session, clk_cfg
-  # gets the SS latency up to the divider at FF too, so hold from clk_core
-  # into clk_cfg reads about 200 ps short at FF where a session of FF alone
-  # meets it. Sign-off times each corner alone.
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-  # The test modes' earlier register clock, as at global route
-  set_clock_uncertainty -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core] 55
+  functional_hold_exceptions
 }
 puts "eco ($eco_mode): before"
 report_slack_summary

@@ -37,18 +37,7 @@ report_slack_summary
 # REPAIR
 # Wire parasitics now come from the routes. The nets that repair and
 # legalization change are routed again incrementally.
-# With SS and FF in one session, OpenSTA gives clk_cfg the SS latency up to
-# the divider at FF too. Hold from clk_core into clk_cfg then read up to
-# 233 ps short at FF after the clock tree, where a session with FF alone found
-# +14 ps, so hold repair leaves those paths alone. Sign-off times each corner
-# alone.
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-# In the test modes the register clock bypasses the divider's flop and
-# reaches the clk_cfg registers earlier than in functional mode. Sign-off
-# found hold from clk_cfg into clk_core 43.8 ps short at FF there, while the
-# functional mode met it, so the functional repair holds those paths 50 ps
-# above the SDC's 5 ps.
-set_clock_uncertainty -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core] 55
+functional_hold_exceptions
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
