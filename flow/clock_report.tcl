@@ -44,12 +44,21 @@ proc arrival {pin} {
 # Late rising arrivals at the clock pins of edge-triggered registers. Macros
 # are left out, and so is the divider's flop, which makes clk_cfg and is
 # clocked from the end of the spine by design. clk_cfg's arrivals include the
-# divider.
+# divider. The query for clk_core also returns clk_cfg's registers, which
+# would count the divider's delay into clk_core's insertion and skew, so each
+# register counts for clk_cfg alone.
+set cfg_pins [dict create]
+foreach pin [all_registers -clock clk_cfg -clock_pins -edge_triggered] {
+  dict set cfg_pins [get_full_name $pin] 1
+}
 foreach clock {clk_core clk_cfg} {
   set values {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$inst getMaster] isBlock] || [string match u_clock_divider.* [$inst getName]]} {
+      continue
+    }
+    if {$clock eq "clk_core" && [dict exists $cfg_pins [get_full_name $pin]]} {
       continue
     }
     lappend values [arrival $pin]
