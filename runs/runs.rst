@@ -251,3 +251,13 @@ The mutant runs are in ``03_mutants.rst``.
      -
      - 22,566 (resize, taps included)
      - ``17_padding_and_layers.rst``
+   * - clock tree alone, divider's mux held, SRAM leads of 85 ps
+     - d6d8c45 (flow of a7f18a9)
+     - clock tree without repair, outside the flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``20_clock_divider_and_leads.rst``
