@@ -88,13 +88,15 @@ memory -nowiden
 synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
-opt -purge
 
 # FLOPS
 # Registers take the name of the net they drive, so that scan chains and
-# timing reports read in RTL terms.
+# timing reports read in RTL terms. This must come before any purge, which
+# hands the net to an output port or a wire further on (steer_reg came out as
+# rd_data, the loader's hold0 as xc_plain).
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
+opt -purge
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
