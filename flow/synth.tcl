@@ -81,11 +81,20 @@ yosys proc
 opt_clean
 memory -nowiden
 
+# REGISTERS
+# Every register bit becomes a flop of its own and is held with keep until the
+# flops are named, because wreduce and opt_merge would otherwise fold equal bits
+# (the eight pin_we, the sign copies of s2_part) and leave the RTL's copies
+# without a partner. Flops that drive no RTL wire, such as the memory pass's
+# read-address copies, are not held and still merge.
+simplemap t:\$*dff* t:\$*dlatch*
+setattr -set keep 1 t:\$_*DFF* %co:+\[Q\] t:\$_*DFF* %d w:\$* %d %ci:+\[Q\] t:\$_*DFF* %i
+
 # COARSE AND FINE
 # No stock adder map, because its FAx1 and HAxp5 cells build ripple chains.
 # Carries go to Kogge-Stone trees and multipliers to Booth encoding, and ABC
-# maps every gate below.
-synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
+# maps every gate below. State machines keep the RTL's encoding.
+synth -top $top -booth -noabc -nofsm -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 
@@ -96,7 +105,8 @@ delete t:\$print
 # rd_data, the loader's hold0 as xc_plain).
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
-opt -purge
+setattr -unset keep t:\$_*DFF*
+opt_clean -purge
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
