@@ -76,10 +76,13 @@ hierarchy -check -top $top
 # ARRAYS
 # Unpacked arrays become flops here, before synth's memory pass can merge
 # words. Merged, the eight 96-bit pin_wdata words came out as four of 192 bits,
-# and such flops no longer carry the name of their RTL element.
+# and such flops no longer carry the name of their RTL element. Only collect
+# and map run here, because opt_mem drops constant bits from a word and so
+# shifts the bit numbers in the names of the flops above them (kept in cmul).
 yosys proc
 opt_clean
-memory -nowiden
+memory_collect
+memory_map
 
 # REGISTERS
 # Every register bit becomes a flop of its own and is held with keep until the
