@@ -76,10 +76,19 @@ hierarchy -check -top $top
 # ARRAYS
 # Unpacked arrays become flops here, before synth's memory pass can merge
 # words. Merged, the eight 96-bit pin_wdata words came out as four of 192 bits,
-# and such flops no longer carry the name of their RTL element. Only collect
-# and map run here, because opt_mem drops constant bits from a word and so
-# shifts the bit numbers in the names of the flops above them (kept in cmul).
+# and such flops no longer carry the name of their RTL element. The steps are
+# those of memory -nowiden less opt_mem, which drops constant bits from a word
+# and so shifts the bit numbers in the names of the flops above them (kept in
+# cmul).
 yosys proc
+opt_clean
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share -nowiden
+opt_mem_widen
 opt_clean
 memory_collect
 memory_map
