@@ -93,20 +93,28 @@ opt_clean
 memory_collect
 memory_map
 
+# STATE MACHINES
+# State registers are found first, so that they stay whole below and FSM
+# extraction can still recode them. The sequencer's xf keeps its encoding,
+# because logic outside the machine reads it and extraction left a copy of the
+# old state register without a name.
+fsm_detect
+setattr -set fsm_encoding {"none"} w:xf
+
 # REGISTERS
-# Every register bit becomes a flop of its own and is held with keep until the
-# flops are named, because wreduce and opt_merge would otherwise fold equal bits
-# (the eight pin_we, the sign copies of s2_part) and leave the RTL's copies
-# without a partner. Flops that drive no RTL wire, such as the memory pass's
-# read-address copies, are not held and still merge.
-simplemap t:\$*dff* t:\$*dlatch*
+# Every other register bit becomes a flop of its own and is held with keep
+# until the flops are named, because wreduce and opt_merge would otherwise fold
+# equal bits (the eight pin_we, the sign copies of s2_part) and leave the RTL's
+# copies without a partner. Flops that drive no RTL wire, such as the memory
+# pass's read-address copies, are not held and still merge.
+simplemap t:\$*dff* t:\$*dlatch* %u a:fsm_encoding=auto %ci:+\[Q\] %d
 setattr -set keep 1 t:\$_*DFF* %co:+\[Q\] t:\$_*DFF* %d w:\$* %d %ci:+\[Q\] t:\$_*DFF* %i
 
 # COARSE AND FINE
 # No stock adder map, because its FAx1 and HAxp5 cells build ripple chains.
 # Carries go to Kogge-Stone trees and multipliers to Booth encoding, and ABC
-# maps every gate below. State machines keep the RTL's encoding.
-synth -top $top -booth -noabc -nofsm -extra-map +/choices/kogge-stone.v
+# maps every gate below.
+synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 
