@@ -251,3 +251,13 @@ The mutant runs are in ``03_mutants.rst``.
      -
      - 22,566 (resize, taps included)
      - ``17_padding_and_layers.rst``
+   * - register names kept through synthesis
+     - d6d8c45 (flow of 519b7f1)
+     - synthesis; rtl check on its unplaced database
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``19_register_names_kept.rst``
