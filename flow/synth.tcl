@@ -76,10 +76,39 @@ hierarchy -check -top $top
 # ARRAYS
 # Unpacked arrays become flops here, before synth's memory pass can merge
 # words. Merged, the eight 96-bit pin_wdata words came out as four of 192 bits,
-# and such flops no longer carry the name of their RTL element.
+# and such flops no longer carry the name of their RTL element. The steps are
+# those of memory -nowiden less opt_mem, which drops constant bits from a word
+# and so shifts the bit numbers in the names of the flops above them (kept in
+# cmul).
 yosys proc
 opt_clean
-memory -nowiden
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share -nowiden
+opt_mem_widen
+opt_clean
+memory_collect
+memory_map
+
+# STATE MACHINES
+# State registers are found first, so that they stay whole below and FSM
+# extraction can still recode them. The sequencer's xf keeps its encoding,
+# because logic outside the machine reads it and extraction left a copy of the
+# old state register without a name.
+fsm_detect
+setattr -set fsm_encoding {"none"} w:xf
+
+# REGISTERS
+# Every other register bit becomes a flop of its own and is held with keep
+# until the flops are named, because wreduce and opt_merge would otherwise fold
+# equal bits (the eight pin_we, the sign copies of s2_part) and leave the RTL's
+# copies without a partner. Flops that drive no RTL wire, such as the memory
+# pass's read-address copies, are not held and still merge.
+simplemap t:\$*dff* t:\$*dlatch* %u a:fsm_encoding=auto %ci:+\[Q\] %d
+setattr -set keep 1 t:\$_*DFF* %co:+\[Q\] t:\$_*DFF* %d w:\$* %d %ci:+\[Q\] t:\$_*DFF* %i
 
 # COARSE AND FINE
 # No stock adder map, because its FAx1 and HAxp5 cells build ripple chains.
@@ -88,13 +117,16 @@ memory -nowiden
 synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
-opt -purge
 
 # FLOPS
 # Registers take the name of the net they drive, so that scan chains and
-# timing reports read in RTL terms.
+# timing reports read in RTL terms. This must come before any purge, which
+# hands the net to an output port or a wire further on (steer_reg came out as
+# rd_data, the loader's hold0 as xc_plain).
 splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF*
+setattr -unset keep t:\$_*DFF*
+opt_clean -purge
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 

@@ -251,6 +251,16 @@ The mutant runs are in ``03_mutants.rst``.
      -
      - 22,566 (resize, taps included)
      - ``17_padding_and_layers.rst``
+   * - register names kept through synthesis
+     - d6d8c45 (flow of 519b7f1)
+     - synthesis; rtl check on its unplaced database
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``19_register_names_kept.rst``
    * - clock tree alone, divider's mux held, SRAM leads of 85 ps
      - d6d8c45 (flow of a7f18a9)
      - clock tree without repair, outside the flow
