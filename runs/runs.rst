@@ -271,3 +271,23 @@ The mutant runs are in ``03_mutants.rst``.
      -
      -
      - ``20_clock_divider_and_leads.rst``
+   * - rebuild of d6d8c45 to global route
+     - d6d8c45 (flow of ba03af0)
+     - global route with repair
+     - -300.6 (flow's view)
+     - -20.0
+     - +11.9 (SS), +9.1 (FF)
+     - 0
+     -
+     - 51,129 (with macros)
+     - ``21_rebuild_to_detailed_route.rst``
+   * - same, two router passes
+     - d6d8c45 (flow of ba03af0)
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 28,874 (35,122 in the router's count)
+     -
+     - ``21_rebuild_to_detailed_route.rst``
