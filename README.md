@@ -37,15 +37,26 @@ in its commit: `axi_phase` is taken by a port register ahead of the
 divider's flop (8154bf0, for the clocks check's port skew), and the
 loader's bit count leaves out the write issued with a first beat (d6d8c45,
 for a failing bench step). The bench has three new steps
-(`runs/03_mutants.rst`). The flow has changed since the signed-off
-database and has not yet been run to GDS again: synthesis keeps each
-unpacked array's words (`runs/14_register_names.rst`), repair buffers the
-test_mode net, the SRAM clock nets get their own names, the pin placer
-keeps pins 0.4 um apart (`runs/16_west_pins.rst`), cells are padded in
-placement, the global route takes more capacity off M2 and M3, and the ECO
-stage runs a second, test-mode hold round ahead of `final`
-(`runs/17_padding_and_layers.rst`). Each figure below names the run and
-commit that gave it; `runs/runs.rst` lists every run.
+(`runs/03_mutants.rst`). The RTL bench passes, but the gate-level bench on
+the synthesized netlist of d6d8c45 now fails 22 of its 24 runs at start-up
+(cycle 1 or 7, `signoff/pending`); its cause is not yet found.
+
+The RTL of d6d8c45 was rebuilt with the flow of ba03af0 to two router
+passes (`runs/21_rebuild_to_detailed_route.rst`): 28,874 markers after two
+passes against 34,736 on the frozen RTL, still gathered at the west end of
+the middle band. That flow has the changes of `runs/14_register_names.rst`
+to `runs/17_padding_and_layers.rst`: synthesis keeps each unpacked array's
+words, repair buffers the test_mode net, the pin placer keeps pins 0.4 um
+apart, cells are padded in placement, the global route takes more capacity
+off M2 and M3, and the ECO stage runs a second, test-mode hold round ahead
+of `final`. The flow has changed again since that build, and these changes
+have been judged on their own but not yet through a full run: synthesis
+keeps every flop's RTL name (`runs/19_register_names_kept.rst`, the rtl
+check from 2,736 to 83 differing registers on unplaced databases), and the
+clock tree holds the divider's mux beside its flop, leads every SRAM by 47
+to 75 ps at FF and repairs hold with the same clk_cfg exception as global
+route (`runs/20_clock_divider_and_leads.rst`). Each figure below names the
+run and commit that gave it; `runs/runs.rst` lists every run.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -53,27 +64,28 @@ commit that gave it; `runs/runs.rst` lists every run.
 | bench runs | all pass | 12 of 12 | `make bench`, commit ef498d6; bench of 353c7fc with the loader of d6d8c45 |
 | line and branch coverage | 90% each | 99.0% and 98.3% | `signoff run --only coverage`, bench of 353c7fc with the loader of d6d8c45 |
 | mutants caught | 85% of 30, 70% of 20 | 80% (24 of 30); control set passes | `make mutants`, RTL of d6d8c45 with the bench of 353c7fc, and RTL of 8154bf0 with the bench of 4bb15b6 (`runs/03_mutants.rst`) |
-| synthesized logic cells | about 50,000 (plan) | 135,446; 134,348 with the synthesis of fab3d7a | `make synth`, commits ef498d6 and fab3d7a |
+| synthesized logic cells | about 50,000 (plan) | 135,446; 134,348 with the synthesis of fab3d7a; 134,588 on the RTL of d6d8c45 and 135,254 with the synthesis of 519b7f1 (18,677 flops) | `make synth`, commits ef498d6 and fab3d7a; `runs/19_register_names_kept.rst` |
 | placed setup WNS at SS, ideal clocks | -50 ps (placement bar) | +16.2 ps; -42.4 ps with the flow of 2b19891; +1.0 ps with cells padded (flow of 38e7124, RTL of 8154bf0) and -54.7 ps with the same flow on the RTL of d6d8c45 | `runs/07_rtl_freeze.rst`, commit ef498d6; `runs/16_west_pins.rst`; `runs/17_padding_and_layers.rst` |
 | hold WNS at SS, ideal clocks | 0 | +33.0 ps | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | SLVT share | 25% of cells | 6.5% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | floorplan utilization | 46% | 45.9% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | scan chains | 8, every flop | 8 of 2,300 or 2,301 flops, shift passes on the final netlist | `scripts/scan_shift.py`, `runs/13_first_signoff.rst`, commit 55e7d6d |
 | four-state reset | no unknown control output | 17 of 17 checks | `scripts/reset_xcheck.py`, commit ef498d6 |
-| gate-level bench | all runs pass from every start | 12 of 12 on the synthesized and on the final netlist (24 of 24 items) | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d |
-| final netlist equal to synthesized | proved | proved (scan held off) | same |
-| clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d |
-| clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF | same |
-| register skew | 80 ps | 131 ps at SS, 91 ps at FF | same |
-| clock transition | 80 ps | 163 ps at SS, 166 ps at FF | same |
-| SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs | same |
-| hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone | same |
+| gate-level bench | all runs pass from every start | 12 of 12 on the synthesized and on the final netlist (24 of 24 items); 2 of 24 items on the synthesized netlist of d6d8c45 | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d; `signoff run --only gatesim` on unplaced databases of the synthesis of ba03af0 and 519b7f1 (`runs/19_register_names_kept.rst`) |
+| final netlist equal to synthesized | proved | proved (scan held off) | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d |
+| clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF (clk_cfg's registers counted in); 457.1 to 568.1 ps at SS and 309.5 to 396.8 ps at FF on the tree alone | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
+| clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF; on the tree alone with the divider's mux held, 573 to 579 ps at SS and 347 to 351 ps at FF | same; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
+| register skew | 80 ps | 131 ps at SS, 91 ps at FF (clk_cfg's registers counted in clk_core); on the tree alone, 111.0 ps at SS and 87.3 ps at FF | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
+| clock transition | 80 ps | 163 ps at SS, 166 ps at FF; 136.3 ps on the tree alone | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
+| SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs; 47.5 to 74.6 ps on the tree alone with leads of 85 ps in the flow's view | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
+| hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone | `runs/13_first_signoff.rst`, commit 55e7d6d |
 | timing after global routing and repair | setup 0, hold 0 | setup -41.3 ps at SS, hold +9.7 ps at SS and +9.1 ps at FF (flow's view); hold -20.0 ps at FF in a session of FF alone | `runs/10_global_route.rst`, flow of commit d87581c |
-| global-route overflow | 0 | 0 | same |
-| detailed-route violations | 0 | 34,736 markers after two passes (the database signed off); 16,445 after seven passes of a full run that was stopped | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/12_detailed_route_passes.rst` |
+| timing after global routing and repair, RTL of d6d8c45 | setup 0, hold 0 | setup -300.6 ps at SS (flow's view; -84.7 ps with SS alone and placement parasitics), on a clk_core to clk_cfg path that holds the clock-tree stage's 11 hold buffers; hold +11.9 ps at SS and +9.1 ps at FF | `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0 |
+| global-route overflow | 0 | 0 | `runs/10_global_route.rst`; `runs/21_rebuild_to_detailed_route.rst` |
+| detailed-route violations | 0 | 34,736 markers after two passes (the database signed off); 16,445 after seven passes of a full run that was stopped; 28,874 after two passes on the RTL of d6d8c45 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/12_detailed_route_passes.rst`; `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0 |
 | routing rule check | no violation, open or short | 42,969 violations, 9,334 shorts, no open | sign-off run of `runs/15_complete_signoff.rst`, database of commit 55e7d6d |
-| setup slack, every mode and corner | 0 | -99.8 ps (func, SS), 712 endpoints | same |
-| hold slack, every mode and corner | 0 | -43.8 ps (shift and capture, FF), 219 endpoints; -6.1 ps in func at FF | same |
+| setup slack, every mode and corner | 0 | -99.8 ps (func, SS), 712 endpoints | sign-off run of `runs/15_complete_signoff.rst`, database of commit 55e7d6d |
+| hold slack, every mode and corner | 0 | -43.8 ps (shift and capture, FF), 219 endpoints; -6.1 ps in func at FF | sign-off run of `runs/15_complete_signoff.rst`, database of commit 55e7d6d |
 | signal slew | 160 ps | 485 ps worst (clock divider's select), 252 pins over at SS | same |
 | port registers' clock against their mean | 50 ps | 290 ps at SS, the clock divider's flop | same |
 | static IR drop | 3% per rail | within, VDD and VSS | same |
@@ -112,8 +124,16 @@ Open:
   `runs/03_mutants.rst` (one is logically equivalent) but not proved by the
   tool.
 * The loader's bit count fix (d6d8c45) and the phase port register
-  (8154bf0) have passed the bench and coverage on RTL, but no netlist or
-  layout with them has been signed off yet.
+  (8154bf0) have passed the bench and coverage on RTL, and a layout with
+  them has been routed in two passes (`runs/21_rebuild_to_detailed_route.rst`),
+  but none has been signed off yet.
+* Gate-level bench: on the synthesized netlist of d6d8c45, 22 of 24 runs
+  stop at start-up, at cycle 1 (the register slave's response changes at a
+  clk_core edge where clk_cfg falls) or cycle 7 (the register slave's
+  readies high while it should be in reset), for every seed, while the RTL
+  bench passes. The last passing gate-level bench was on the netlists of
+  55e7d6d, before the port register of `axi_phase`. The cause is not yet
+  found.
 * Size: 2.7 times the planned 50,000 cells (`runs/01_trial_synthesis.rst`),
   and four multipliers are kept although the plan's rule would pick two.
   The locked limits file plans 100,000 cells, not the requirements' 50,000.
@@ -121,18 +141,27 @@ Open:
   targets. The spine alone reaches the core centre at about 205 ps at SS,
   so the 350 ps insertion target is out of reach at SS with this spine.
   The skew left is inside the unit branches, from registers far from the
-  bulk of their unit. A buffer at each SRAM's tap took 16 ps off the skew
-  in a trial (`runs/09_clock_tree_rework.rst`) and is the next change to
-  the tree.
+  bulk of their unit. The worst clock transition is on the loader's
+  branch, whose registers sit in the west column far from its gate; a
+  buffer on every clock wire over 90 um met 80 ps but added 14 ps of skew
+  (`runs/20_clock_divider_and_leads.rst`). The divider's mux, the SRAM
+  leads and the clock-tree stage's hold exception of that record have not
+  yet run through a full flow.
 * Hold: the flow's sessions hold SS and FF together, and OpenSTA then
   gives clk_cfg the SS latency up to the divider at FF, so hold from
   clk_core into clk_cfg reads about 200 ps short at FF and the other way
-  reads optimistic. The repair at global route skips the first kind;
-  sign-off times one corner at a time.
+  reads optimistic. The repairs at the clock tree (from the flow of
+  e4c971a), at global route and in the ECO skip the first kind; sign-off
+  times one corner at a time. On the build of
+  `runs/21_rebuild_to_detailed_route.rst` the clock-tree stage still
+  repaired them, and its hold buffers left setup at -300.6 ps after global
+  routing in the flow's view.
 * Hold at FF after global routing: -20 ps in a session of FF alone, on
   scan inputs whose chain neighbours sit on other clock branches.
-* Detailed routing: 34,736 markers after the two passes of the database
-  that was signed off; a full run was stopped after seven passes at
+* Detailed routing: 28,874 markers after two passes on the RTL of
+  d6d8c45 with the flow of ba03af0, 58% of them west of x = 40 um
+  (`runs/21_rebuild_to_detailed_route.rst`); 34,736 markers after the two
+  passes of the database that was signed off; a full run was stopped after seven passes at
   16,445, falling a few percent a pass (`runs/12_detailed_route_passes.rst`).
   The markers are densest at the west end of the middle band, next to the
   198 sample pins, which the pin placer had packed into 19 um of the west
@@ -161,7 +190,11 @@ Open:
   now keeps each array's words, which left 7 SRAM inputs instead of 735
   differing on the database after the clock tree, but 2,991 registers
   and 13 outputs still differ or are unmatched
-  (`runs/14_register_names.rst`).
+  (`runs/14_register_names.rst`). With every flop named after its RTL
+  register (synthesis of 519b7f1), an unplaced database of the netlist
+  leaves 83 differing registers, all behind four bits of `rd_en` and
+  `write_en` that have no reset and are always loaded with 1, so that
+  synthesis ties them to 1 (`runs/19_register_names_kept.rst`).
 * The ECO stage has not run on a routed database: its repair took setup
   from -41 to -2 ps on the global-route database in a trial.
 
