@@ -122,8 +122,6 @@ foreach row {north south} {
 }
 
 # MIDDLE BAND
-# A partial blockage caps the density between the macro rows, which carry the
-# data flow from the loader to the output stage.
 set band_bottom $core_bottom
 set band_top $core_top
 foreach name $south_row {
@@ -137,13 +135,14 @@ foreach name $north_row {
 if {$band_top - $band_bottom < 2 * $macro_halo + $row_min_width} {
   error [format "middle band is %.1f um, too narrow for cells" [expr {$band_top - $band_bottom}]]
 }
-set band_left $core_right
-foreach name [concat $south_row $north_row] {
-  set band_left [expr {min($band_left, [to_um [[[dict get $roles $name] getBBox] xMin]])}]
-}
-create_blockage -region [list $band_left [expr {$band_bottom + $macro_halo}] $macro_right [expr {$band_top - $macro_halo}]] \
-  -max_density $band_max_density
 puts [format "Middle band: %.2f um between the macro rows" [expr {$band_top - $band_bottom}]]
+
+# DENSITY CAP
+# The cap runs from the west core edge to the macros' east edge over the full
+# height, west column and pin channels included. With the band alone capped,
+# the exchange's crossbars packed into the west column at twice the band's
+# density, and with the column capped too, into the mouths of the channels.
+create_blockage -region [list $core_left $core_bottom $macro_right $core_top] -max_density $macro_span_max_density
 
 # PINS
 # Pin groups are found by port name, and every port must fall in exactly one.

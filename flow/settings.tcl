@@ -69,7 +69,7 @@ set clock_layers {M4 M7}         ;# the platform's clock layers
 
 # PLACEMENT
 set place_density 0.60           ;# the platform's target, cells cluster without crowding the channels
-set band_max_density 45          ;# percent, the middle band is wire-bound between the two macro rows
+set macro_span_max_density 45    ;# percent, from the west core edge to the macros' east edge
 # Padding in sites on each side of every cell. With none in legalization the
 # cells abutted, and the router's first pass met over 90,000 markers spread over
 # every area that holds cells, most of them on M2 between the pins of
