@@ -251,3 +251,13 @@ The mutant runs are in ``03_mutants.rst``.
      -
      - 22,566 (resize, taps included)
      - ``17_padding_and_layers.rst``
+   * - density cap from the west core edge to the macros' east edge
+     - d6d8c45 (flow of af3fde3)
+     - resize; global route without repair and without clock nets, outside the flow
+     - -2.7 (resize)
+     - -0.01 (resize)
+     - +31.8 (resize, SS)
+     - 0 after 6 extra rounds
+     -
+     - 22,661 (resize)
+     - ``18_west_congestion.rst``

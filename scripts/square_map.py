@@ -43,6 +43,7 @@ set grid [$block getGCellGrid]
 if {$grid ne "NULL"} {
   set xs [$grid getGridX]
   set ys [$grid getGridY]
+  set half [expr {([lindex $xs 1] - [lindex $xs 0]) / 2.0}]
   foreach name $::env(MAP_LAYERS) {
     set layer [[[$block getDb] getTech] findLayer $name]
     set i 0
@@ -51,7 +52,7 @@ if {$grid ne "NULL"} {
       foreach y $ys {
         set capacity [$grid getCapacity $layer $i $j]
         if {$capacity > 0} {
-          puts "gcell $name [expr {$x / $dbu}] [expr {$y / $dbu}] $capacity [$grid getUsage $layer $i $j]"
+          puts "gcell $name [expr {($x + $half) / $dbu}] [expr {($y + $half) / $dbu}] $capacity [$grid getUsage $layer $i $j]"
         }
         incr j
       }
@@ -97,7 +98,7 @@ class Squares:
         return max(width, 0.0) * max(height, 0.0)
 
 
-def read_records(lines, squares_size):
+def read_records(lines):
     core = None
     macros = []
     cells = []
@@ -135,8 +136,15 @@ def main():
                         help="x0,y0,x1,y1 in um, summed into one line of the focus table")
     args = parser.parse_args()
 
-    core, macros, cells, gcells = read_records(run_dump(args.odb), args.square)
+    core, macros, cells, gcells = read_records(run_dump(args.odb))
     squares = Squares(core, args.square)
+
+    # Gcells under an SRAM have no free track on the layers it blocks, so they
+    # are left out there.
+    def under_macro(x, y):
+        return any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in macros)
+
+    gcells = [gcell for gcell in gcells if gcell[0] not in MACRO_LAYERS or not under_macro(gcell[1], gcell[2])]
 
     free = squares.new()
     for row in range(squares.rows):
@@ -166,21 +174,22 @@ def main():
 
     # A gcell's usage counts the tracks that the layer adjustments and blockages
     # take, so an empty square already shows about half of M2 taken.
-    usage = {layer: (squares.new(), squares.new(), squares.new()) for layer in LAYERS}
+    usage = {layer: (squares.new(), squares.new(), squares.new(), squares.new()) for layer in LAYERS}
     for layer, x, y, capacity, used in gcells:
         row, column = squares.index(x, y)
-        total, demand, full = usage[layer]
+        total, demand, full, number = usage[layer]
         total[row][column] += capacity
         demand[row][column] += used
         full[row][column] += used >= capacity
-    if gcells:
-        for layer in LAYERS:
-            total, demand, _ = usage[layer]
-            blocked = layer in MACRO_LAYERS
-            print_grid(f"{layer} tracks taken in %", squares, demand,
-                       lambda value, row, column, total=total, blocked=blocked:
-                       "     ." if total[row][column] == 0 or (blocked and free[row][column] < 0.1 * squares.size ** 2)
-                       else f"{100.0 * value / total[row][column]:6.0f}")
+        number[row][column] += 1
+    for layer in LAYERS if gcells else []:
+        total, demand, full, number = usage[layer]
+        print_grid(f"{layer} tracks taken in %", squares, demand,
+                   lambda value, row, column, total=total:
+                   "     ." if total[row][column] == 0 else f"{100.0 * value / total[row][column]:6.0f}")
+        print_grid(f"{layer} full gcells in %", squares, full,
+                   lambda value, row, column, number=number:
+                   "     ." if number[row][column] == 0 else f"{100.0 * value / number[row][column]:6.0f}")
 
     if not args.focus:
         return
@@ -189,7 +198,6 @@ def main():
     print(header)
     for focus in args.focus:
         left, bottom, right, top = [float(value) for value in focus.split(",")]
-        box = (left, bottom, right, top)
         inside = [cell for cell in cells if left <= (cell[0] + cell[2]) / 2 < right and bottom <= (cell[1] + cell[3]) / 2 < top]
         space = (right - left) * (top - bottom) - sum(
             max(min(right, macro[2]) - max(left, macro[0]), 0.0) * max(min(top, macro[3]) - max(bottom, macro[1]), 0.0)
