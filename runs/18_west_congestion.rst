@@ -160,7 +160,9 @@ Density caps
 ------------
 
 Each variant ran floorplan, scan, placement, stitching and resize in a copy
-of the flow with 2 or 3 threads, then the global route alone as above.
+of the flow of ba03af0 with its change, on 2 or 3 threads, then the global
+route alone as above. F's blockages are the same as those of af3fde3, and a rerun of af3fde3
+through resize gave the same placement and the same setup figures.
 Setup is at SS with ideal clocks from ``flow/report.tcl`` after resize, and
 cell area is the same report's. The placer's figure is the weighted
 congestion of its routability mode (``GPL-0056``, lower is better). The
@@ -423,6 +425,41 @@ The two pictures show the resized databases of ba03af0 and of F. In F the
 channels are thin, the exchange fills the west half of the band at an even
 density, and the cache sits east of the macro rows.
 
+Markers against the global route
+--------------------------------
+
+The build of ba03af0 has since been routed to two router passes
+(``21_rebuild_to_detailed_route.rst`` on main). Its report lists 28,874
+markers, 16,864 (58%) of them in the westmost 40 um, and the most in the
+squares x 20-40, y 160-180 (2,990) and y 140-160 (2,884). By 20 um square
+they follow the full gcells of M2 and M3 together in our global route of
+the same database (squares at least half outside the SRAMs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M2 and M3 gcells full
+     - squares
+     - mean markers
+   * - under 20%
+     - 138
+     - 28
+   * - 20% to 30%
+     - 33
+     - 211
+   * - 30% to 40%
+     - 10
+     - 544
+   * - 40% and more
+     - 7
+     - 1,699
+
+Seven squares reach 40% in ba03af0's route and five in F's. Weighted by the
+mean markers of ba03af0 in finer steps of this kind, F's route points to
+about 8% fewer markers than ba03af0's (25,800 against 28,100 in the same
+squares) and G's to 12% fewer. This is a rough guide from one route, but
+it says that no cap of this kind will make the router converge on its own.
+
 Change
 ------
 
@@ -447,9 +484,9 @@ try.
 Not run
 -------
 
-* No detailed routing, so the router's markers on F are unknown. The first
-  router pass on the next full run is the check, against 94,203 markers
-  after the first pass on the flow of 2b19891 (``16_west_pins.rst``).
+* No detailed routing of any variant, so the router's markers on F are
+  unknown. The next full run is the check, against 81,224 markers after the
+  first pass and 28,874 in the report after two on ba03af0.
 * No clock tree or global-route stage of the flow on any variant. The
   global routes here are on resized databases without the clock nets and
   ``scan_en``, and without repair.
