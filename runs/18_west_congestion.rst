@@ -15,7 +15,7 @@ Each database after resize was routed globally with the layer adjustments
 and the 50 congestion rounds of ``flow/groute.tcl`` and without the stage's
 repair, in a session outside the flow. The database has no clock tree yet,
 so the nets of more than 200 pins were left out (the seven clock nets and
-``scan_en``). On the main build this route came close to the stage's own
+``scan_en``). On the build of main this route came close to the stage's own
 first route on the tree database:
 
 .. list-table::
@@ -161,14 +161,15 @@ Density caps
 
 Each variant ran floorplan, scan, placement, stitching and resize in a copy
 of the flow of ba03af0 with its change, on 2 or 3 threads, then the global
-route alone as above. F's blockages are the same as those of af3fde3, and a rerun of af3fde3
-through resize gave the same placement and the same setup figures.
-Setup is at SS with ideal clocks from ``flow/report.tcl`` after resize, and
-cell area is the same report's. The placer's figure is the weighted
-congestion of its routability mode (``GPL-0056``, lower is better). The
-west end is x 2-40, y 140-180. The channel mouths are the 40 um of each pin
-channel next to the band, and the worst of the four is given. Full gcells
-are on M3, the first vertical layer, except in the last two columns.
+route alone as above. F's blockages are the same as those of af3fde3, and a
+rerun of af3fde3 through resize gave the same placement and the same setup
+figures. Setup is at SS with ideal clocks from ``flow/report.tcl`` after
+resize, and cell area is the same report's. The placer's figure is the
+weighted congestion of its routability mode (``GPL-0056``, lower is
+better). The west end is x 2-40, y 140-180. The channel mouths are the 40
+um of each pin channel next to the band, and the worst of the four is
+given. Full gcells are on M3, the first vertical layer, except in the last
+two columns.
 
 .. list-table::
    :header-rows: 1
@@ -474,12 +475,11 @@ the next full run, whose first router pass is the real test.
 
 What F does not do is lower the crowding of the whole core. Over the core
 it has 7% more full gcells on M2, 17% fewer on M3, 2% more cell area and
-2,760 more buffers from the slew repair. The band at
-x 40-100, y 120-160 now has M2 as full as the west end had before, though
-with 1,006 pins per 100 um2 against 1,612. The crowding follows the two
-crossbars, so a lasting cure is in the exchange's structure (a write
-crossbar slice per pin channel, for instance), which this record does not
-try.
+2,760 more buffers from the slew repair. The band at x 40-100, y 120-160
+now has M2 as full as the west end had before, though with 1,006 pins per
+100 um2 against 1,612. The crowding follows the two crossbars, so a lasting
+cure is in the exchange's structure (a write crossbar slice per pin
+channel, for instance), which this record does not try.
 
 Not run
 -------
