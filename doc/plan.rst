@@ -619,8 +619,9 @@ cell pins. A middle band of 84.7 um between the macro rows carries the data
 flow from west to east, with the cache under the centre of the eight banks.
 The loader takes a west column of 30 um beside banks 0 and 4, and the output
 stage, the equalizer datapath, the sequencer and the register slave take the
-east column, which must keep at least 60 um. The middle band has a placement
-density cap of 45%. Pins on each edge are at least 0.4 um apart, so that the
+east column, which must keep at least 60 um. A placement density cap of 45%
+covers the core from the west edge to the macros' east edge, west column
+and pin channels included. Pins on each edge are at least 0.4 um apart, so that the
 198 sample pins span about the height of the middle band.
 
 * Sample pins on the west edge, cell pins on the east edge, AXI4-Lite and

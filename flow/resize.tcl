@@ -38,7 +38,7 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 write_db [file rootname [stage_env OUT]]_repaired.odb
 
 # LEGALIZATION
-# The middle band's partial blockage only steers global placement. With it in
+# The partial blockage over the macro rows' span only steers global placement. With it in
 # place the detailed placer ran for over 40 minutes, without it for 3.
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
