@@ -55,7 +55,10 @@ keeps every flop's RTL name (`runs/19_register_names_kept.rst`, the rtl
 check from 2,736 to 83 differing registers on unplaced databases), and the
 clock tree holds the divider's mux beside its flop, leads every SRAM by 47
 to 75 ps at FF and repairs hold with the same clk_cfg exception as global
-route (`runs/20_clock_divider_and_leads.rst`). Each figure below names the
+route (`runs/20_clock_divider_and_leads.rst`), and one placement density cap
+of 45% spans the core from the west edge to the macros' east edge, which
+took the west end's crowding out of the global route at no cost in placed
+setup (`runs/18_west_congestion.rst`). Each figure below names the
 run and commit that gave it; `runs/runs.rst` lists every run.
 
 | target | limit | measured | source |
@@ -160,7 +163,12 @@ Open:
   scan inputs whose chain neighbours sit on other clock branches.
 * Detailed routing: 28,874 markers after two passes on the RTL of
   d6d8c45 with the flow of ba03af0, 58% of them west of x = 40 um
-  (`runs/21_rebuild_to_detailed_route.rst`); 34,736 markers after the two
+  (`runs/21_rebuild_to_detailed_route.rst`), where the exchange's write
+  crossbar and read steering stand beside the loader. The density cap of
+  `runs/18_west_congestion.rst` clears that area in the global route but
+  crowds the band east of it, and its effect on the router is not yet
+  measured. The lasting fix is likely in the exchange's structure (one
+  write-crossbar slice per pin channel), which is an RTL change; 34,736 markers after the two
   passes of the database that was signed off; a full run was stopped after seven passes at
   16,445, falling a few percent a pass (`runs/12_detailed_route_passes.rst`).
   The markers are densest at the west end of the middle band, next to the
