@@ -165,9 +165,13 @@ with its falling edge. ``axi_phase`` is sampled by a port register, and
 With ``axi_phase`` toggling every cycle, that is the edge at which it is
 high, where the chip's register clock rises; a change of phase is followed
 one cycle later. Because the divider follows ``axi_phase`` every cycle and
-has no reset, ``clk_cfg`` runs through a reset of either domain. In the
-testbench ``axi_phase`` toggles every ``clk_core`` cycle, and the AXI4-Lite
-master runs on the rising edges of ``clk_cfg``.
+has no reset, ``clk_cfg`` runs through a reset of either domain. For the
+same reason ``clk_cfg`` follows ``axi_phase`` only from the third
+``clk_core`` edge after the clock starts, once the port register and the
+divider's flop have both been loaded. Before that its level comes from
+their power-up state, so it can gain or miss a rising edge at the first two
+edges. In the testbench ``axi_phase`` toggles every ``clk_core`` cycle, and
+the AXI4-Lite master runs on the rising edges of ``clk_cfg``.
 
 Samples
 -------

@@ -170,6 +170,7 @@ module pincer_fft_tb;
   // Inputs change 0.2 period after a clk_core edge and outputs are sampled
   // 0.1 period before the next one, so no check depends on delta order.
   logic cfg_clock;                              // bench copy of clk_cfg
+  localparam int CFG_CLOCK_START_EDGE = 3;      // first clk_core edge at which clk_cfg follows axi_phase
   event core_sample;
   event core_drive;
   event cfg_sample;
@@ -445,6 +446,9 @@ module pincer_fft_tb;
   // readies are registers. Resets are driven away from the edges, so the
   // setup-window case never arises. In test mode the window runs from the
   // first edge that sees the input low to the first that sees it high.
+  // Edges of clk_cfg are counted from CFG_CLOCK_START_EDGE on. Before that,
+  // clk_cfg comes from the power-up state of the phase register and the
+  // divider, and may gain an edge or miss one.
   localparam int RESET_ENTER_EDGE = 3;
   localparam int RESET_LEAVE_EDGE = 4;
   localparam int RELEASE_TRANSFER_EDGE = RESET_LEAVE_EDGE + 2;
@@ -472,7 +476,7 @@ module pincer_fft_tb;
   end
 
   always @(posedge clk_core) begin
-    if (axi_phase || test_mode) begin
+    if (test_mode || (axi_phase && cycle + 1 >= CFG_CLOCK_START_EDGE)) begin
       if (!rst_cfg_n) begin
         cfg_low_edges <= cfg_low_edges + 1;
         cfg_high_edges <= 0;
@@ -752,12 +756,12 @@ module pincer_fft_tb;
   // Responses are registered on clk_cfg, so they may only change after the
   // clk_core edges at which clk_cfg rises. This is the check that clk_cfg
   // keeps running in phase with axi_phase, also through a register reset.
-  // In test mode clk_cfg rises at every edge.
+  // It starts at CFG_CLOCK_START_EDGE. In test mode clk_cfg rises at every edge.
   always @(core_sample) begin
     logic [37:0] now;
     now = {axi_bvalid, axi_bvalid ? axi_bresp : 2'b00,
            axi_rvalid, axi_rvalid ? {axi_rresp, axi_rdata} : 34'd0};
-    if (!finishing && !test_mode && axi_prev_ok && axi_phase && now != axi_prev)
+    if (!finishing && !test_mode && axi_prev_ok && cycle >= CFG_CLOCK_START_EDGE && axi_phase && now != axi_prev)
       mismatch("register slave response changed at a clk_core edge where clk_cfg falls");
     axi_prev = now;
     axi_prev_ok = 1;
