@@ -47,6 +47,13 @@ Mutant check
      - the loader's bit-count fix and the steps with no idle gap left the
        draw and its six survivors as they were (``make mutants``, 4 cores,
        16 minutes)
+   * - commit d6d8c45
+     - commit 351f4cc
+     - 24 caught (80%)
+     - 17 caught (85%)
+     - judging the phase and the register reset edges from the third
+       ``clk_core`` edge lost no catch, and the same six places survive
+       (``signoff run --only mutants``, 4 cores, 10 minutes)
 
 The first attempts stopped before any mutant: with no mutant on, the RTL as
 Yosys reads it failed the bench. Running each unit's Yosys reading in
