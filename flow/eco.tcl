@@ -23,7 +23,9 @@ set eco_droute_end_iteration 64
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set eco_droute_end_iteration $::env(DROUTE_END_ITER)
 }
-set eco_max_displacement {20 20} ;# um; the ECO's cells stay near their nets
+# With 20 um the legalizer found no place for 24 of the func round's 1,939
+# repair buffers beside the west end of the middle band (DPL-0036).
+set eco_max_displacement {60 60} ;# um, as in the earlier stages
 
 # PARASITICS FROM THE ROUTES
 # Extraction drops the router's patches from the database, so the SPEF of the
