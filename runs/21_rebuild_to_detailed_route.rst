@@ -96,8 +96,54 @@ at x 0 to 40 um, y 140 to 200 um hold 12,608. The padding and the layer
 adjustments took 13% off the first pass and 17% off the markers after two
 passes, and did not move the crowding.
 
+ECO stage
+---------
+
+``make eco NUM_THREADS=10 DROUTE_END_ITER=1`` extracted the routed
+database and ran the functional round on its SPEF, with SS and FF in one
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at SS (ps)
+     - setup TNS at SS (ns)
+     - hold WNS at SS / FF (ps)
+   * - before the round
+     - -410.3
+     - -55.9
+     - -9.4 / -21.1
+   * - after ``repair_design`` (1,939 buffers, 475 cells resized)
+     - -330.7
+     - -16.8
+     -
+   * - after ``repair_timing -setup`` (2,789 cells resized, 4 buffers)
+     - -190.0
+     - -0.9
+     -
+   * - after ``repair_timing -hold`` (774 hold buffers)
+     -
+     -
+     - +10.0 (both)
+
+The setup left is on the exchange's write registers of bank 0 and 1
+(``u_exchange.pin_wdata[1][45]_reg/D`` worst, 83 endpoints), behind
+``u_sequencer.port_sel[0]_reg``, whose net the repair could not rebuffer
+(RSZ-0075). The stage then stopped in legalization::
+
+   [INFO DPL-0034] Detailed placement failed on the following 24 instances:
+   [INFO DPL-0035]  wire45583
+   ...
+   [ERROR DPL-0036] Detailed placement failed.
+
+All 24 are repair buffers beside the west end of the middle band, where a
+20 um window found no free sites. The ECO now legalizes within 60 um, as
+the earlier stages do (commit e9461b0, and 9bde762 on top of ba03af0 for
+this database), and the stage was started again.
+
 Not run
 -------
 
-The ECO stage, ``final`` and sign-off had not run on this database when
-this record was written. Its worst paths after routing were not read.
+``final`` and sign-off had not run on this database when this record was
+written.
