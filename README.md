@@ -201,8 +201,13 @@ Open:
   leaves 83 differing registers, all behind four bits of `rd_en` and
   `write_en` that have no reset and are always loaded with 1, so that
   synthesis ties them to 1 (`runs/19_register_names_kept.rst`).
-* The ECO stage has not run on a routed database: its repair took setup
-  from -41 to -2 ps on the global-route database in a trial.
+* The ECO stage has not yet finished on a routed database. On the two-pass
+  route of `runs/21_rebuild_to_detailed_route.rst` its functional repair
+  took setup at SS from -410.3 to -190.0 ps and hold to +10.0 ps in the
+  flow's view, and then stopped in legalization (DPL-0036, 24 repair
+  buffers beside the west end of the middle band); it now legalizes within
+  60 um (e9461b0). The setup left is on the exchange's write registers
+  behind `port_sel`.
 
 ## Use
 
