@@ -301,3 +301,13 @@ The mutant runs are in ``03_mutants.rst``.
      - 28,874 (35,122 in the router's count)
      -
      - ``21_rebuild_to_detailed_route.rst``
+   * - full flow with kept register names, the macro-span density cap and the clock-tree changes
+     - d6d8c45 (flow of e905cd2)
+     - resize
+     - +20.0 (resize)
+     - 0
+     - +29.0 (resize, SS)
+     -
+     -
+     - 22,769 (resize, taps included)
+     - ``README.md``, this row only

@@ -70,7 +70,7 @@ run and commit that gave it; `runs/runs.rst` lists every run.
 | line and branch coverage | 90% each | 99.0% and 98.3% | `signoff run --only coverage`, benches of 353c7fc and 351f4cc with the loader of d6d8c45 |
 | mutants caught | 85% of 30, 70% of 20 | 80% (24 of 30); control set passes | `make mutants`, RTL of d6d8c45 with the bench of 353c7fc, and RTL of 8154bf0 with the bench of 4bb15b6 (`runs/03_mutants.rst`) |
 | synthesized logic cells | about 50,000 (plan) | 135,446; 134,348 with the synthesis of fab3d7a; 134,588 on the RTL of d6d8c45 and 135,254 with the synthesis of 519b7f1 (18,677 flops) | `make synth`, commits ef498d6 and fab3d7a; `runs/19_register_names_kept.rst` |
-| placed setup WNS at SS, ideal clocks | -50 ps (placement bar) | +16.2 ps; -42.4 ps with the flow of 2b19891; +1.0 ps with cells padded (flow of 38e7124, RTL of 8154bf0) and -54.7 ps with the same flow on the RTL of d6d8c45 | `runs/07_rtl_freeze.rst`, commit ef498d6; `runs/16_west_pins.rst`; `runs/17_padding_and_layers.rst` |
+| placed setup WNS at SS, ideal clocks | -50 ps (placement bar) | +16.2 ps; -42.4 ps with the flow of 2b19891; +1.0 ps with cells padded (flow of 38e7124, RTL of 8154bf0) and -54.7 ps with the same flow on the RTL of d6d8c45; +20.0 ps (hold +29.0 ps, 22,769 um2, 6.2% SLVT) with the flow of e905cd2 | `runs/07_rtl_freeze.rst`, commit ef498d6; `runs/16_west_pins.rst`; `runs/17_padding_and_layers.rst`; `make timing` on the resize database of the flow of e905cd2 |
 | hold WNS at SS, ideal clocks | 0 | +33.0 ps | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | SLVT share | 25% of cells | 6.5% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | floorplan utilization | 46% | 45.9% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
