@@ -310,4 +310,14 @@ The mutant runs are in ``03_mutants.rst``.
      -
      -
      - 22,769 (resize, taps included)
-     - ``README.md``, this row only
+     - ``22_current_flow_to_clock_tree.rst``
+   * - same, clock tree with repair
+     - d6d8c45 (flow of e905cd2)
+     - clock tree
+     - -28.6 (flow's view)
+     - -0.04
+     - +18.5 (SS), +9.9 (FF)
+     -
+     -
+     - 51,283 (with macros)
+     - ``22_current_flow_to_clock_tree.rst``
