@@ -41,12 +41,12 @@ scan shift, four-state reset, early sign-off) passed on its placement.
 
 With the clk_cfg exception the stage's hold repair no longer stops on the
 two-corner path, and it repaired all 2,443 endpoints, from -172.1 ps
-(``u_butterfly.fetch.mem_wdata[119]_reg/SI``). Most of them are scan
-inputs, which the flow times with ``scan_en`` free. In the flow of ba03af0
-the same endpoints were left to the repair at global route. Whether the
-number is right was not checked: 5,600 buffers is 0.8% of the area, but it
-is three and a half times rev B's budget of added cells, so it matters
-for the exposure figure.
+(``u_butterfly.fetch.mem_wdata[119]_reg/SI``). The first and last
+endpoints that the repair reported are scan inputs, which the flow times
+with ``scan_en`` free; the others were not listed or read. In the flow of
+ba03af0 these endpoints were left to the repair at global route. Whether
+every buffer is needed was not checked: 5,600 buffers is 0.8% of the area,
+but it is 3.7 times rev B's budget of added cells.
 
 The clock report of the database after the tree (``make clock``, one
 session a corner, placement parasitics):
