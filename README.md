@@ -60,7 +60,9 @@ to 75 ps at FF and repairs hold with the same clk_cfg exception as global
 route (`runs/20_clock_divider_and_leads.rst`), and one placement density cap
 of 45% spans the core from the west edge to the macros' east edge, which
 took the west end's crowding out of the global route at no cost in placed
-setup (`runs/18_west_congestion.rst`). Each figure below names the
+setup (`runs/18_west_congestion.rst`). With all of them, the flow of e905cd2
+reached the clock tree with setup at +20.0 ps after resize and -28.6 ps
+after the tree in the flow's view (`runs/22_current_flow_to_clock_tree.rst`). Each figure below names the
 run and commit that gave it; `runs/runs.rst` lists every run.
 
 | target | limit | measured | source |
@@ -79,11 +81,11 @@ run and commit that gave it; `runs/runs.rst` lists every run.
 | gate-level bench | all runs pass from every start | 12 of 12 on the synthesized and on the final netlist (24 of 24 items); on the synthesized netlist of d6d8c45, 2 of 24 items with the bench of 353c7fc and 24 of 24 with the bench of 351f4cc | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d; `signoff run --only gatesim` on an unplaced database of the synthesis of ba03af0, whose final items repeat the synthesized netlist |
 | final netlist equal to synthesized | proved | proved (scan held off) | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d |
 | clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF (clk_cfg's registers counted in); 457.1 to 568.1 ps at SS and 309.5 to 396.8 ps at FF on the tree alone | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
-| clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF; on the tree alone with the divider's mux held, 573 to 579 ps at SS and 347 to 351 ps at FF | same; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
-| register skew | 80 ps | 131 ps at SS, 91 ps at FF (clk_cfg's registers counted in clk_core); on the tree alone, 111.0 ps at SS and 87.3 ps at FF | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
-| clock transition | 80 ps | 163 ps at SS, 166 ps at FF; 136.3 ps on the tree alone | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
-| SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs; 47.5 to 74.6 ps on the tree alone with leads of 85 ps in the flow's view | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
-| hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone | `runs/13_first_signoff.rst`, commit 55e7d6d |
+| clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF; on the tree alone with the divider's mux held, 573 to 579 ps at SS and 347 to 351 ps at FF; after the clock-tree stage of the flow of e905cd2, 563.8 to 573.8 ps at SS and 339.8 to 346.1 ps at FF | same; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
+| register skew | 80 ps | 131 ps at SS, 91 ps at FF (clk_cfg's registers counted in clk_core); on the tree alone, 111.0 ps at SS and 87.3 ps at FF; 127.0 ps at SS and 104.5 ps at FF after the clock-tree stage of the flow of e905cd2 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
+| clock transition | 80 ps | 163 ps at SS, 166 ps at FF; 136.3 ps on the tree alone; 183.9 ps after the clock-tree stage of the flow of e905cd2, beside a hung SRAM | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
+| SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs; 47.5 to 74.6 ps on the tree alone with leads of 85 ps in the flow's view; 58.8 to 117.4 ps after the clock-tree stage of the flow of e905cd2 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
+| hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone; +18.5 ps at SS and +9.9 ps at FF in the flow's view with the flow of e905cd2, after 5,600 hold buffers | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/22_current_flow_to_clock_tree.rst` |
 | timing after global routing and repair | setup 0, hold 0 | setup -41.3 ps at SS, hold +9.7 ps at SS and +9.1 ps at FF (flow's view); hold -20.0 ps at FF in a session of FF alone | `runs/10_global_route.rst`, flow of commit d87581c |
 | timing after global routing and repair, RTL of d6d8c45 | setup 0, hold 0 | setup -300.6 ps at SS (flow's view; -84.7 ps with SS alone and placement parasitics), on a clk_core to clk_cfg path that holds the clock-tree stage's 11 hold buffers; hold +11.9 ps at SS and +9.1 ps at FF | `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0 |
 | global-route overflow | 0 | 0 | `runs/10_global_route.rst`; `runs/21_rebuild_to_detailed_route.rst` |
