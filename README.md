@@ -52,7 +52,8 @@ words, repair buffers the test_mode net, the pin placer keeps pins 0.4 um
 apart, cells are padded in placement, the global route takes more capacity
 off M2 and M3, and the ECO stage runs a second, test-mode hold round ahead
 of `final`. The flow has changed again since that build, and these changes
-have been judged on their own but not yet through a full run: synthesis
+have been judged on their own and through the clock tree, but not yet
+routed: synthesis
 keeps every flop's RTL name (`runs/19_register_names_kept.rst`, the rtl
 check from 2,736 to 83 differing registers on unplaced databases), and the
 clock tree holds the divider's mux beside its flop, leads every SRAM by 47
@@ -62,15 +63,16 @@ of 45% spans the core from the west edge to the macros' east edge, which
 took the west end's crowding out of the global route at no cost in placed
 setup (`runs/18_west_congestion.rst`). With all of them, the flow of e905cd2
 reached the clock tree with setup at +20.0 ps after resize and -28.6 ps
-after the tree in the flow's view (`runs/22_current_flow_to_clock_tree.rst`). Each figure below names the
-run and commit that gave it; `runs/runs.rst` lists every run.
+after the tree in the flow's view (`runs/22_current_flow_to_clock_tree.rst`).
+Each figure below names the run and commit that gave it; `runs/runs.rst`
+lists every run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | 8K symbol, first beat to last cell | 20,000 cycles | 18,736 | bench `workload`, commit ef498d6 |
 | bench runs | all pass | 12 of 12; 15 of 15 items with the bench of 351f4cc, whose 12 runs also pass from all-ones and random starts | `make bench`, commit ef498d6; bench of 353c7fc with the loader of d6d8c45; `signoff run --only bench` with the bench of 351f4cc |
 | line and branch coverage | 90% each | 99.0% and 98.3% | `signoff run --only coverage`, benches of 353c7fc and 351f4cc with the loader of d6d8c45 |
-| mutants caught | 85% of 30, 70% of 20 | 80% (24 of 30); control set passes | `make mutants`, RTL of d6d8c45 with the bench of 353c7fc, and RTL of 8154bf0 with the bench of 4bb15b6 (`runs/03_mutants.rst`) |
+| mutants caught | 85% of 30, 70% of 20 | 80% (24 of 30); control set passes | `make mutants`, RTL of d6d8c45 with the benches of 353c7fc and 351f4cc, and RTL of 8154bf0 with the bench of 4bb15b6 (`runs/03_mutants.rst`) |
 | synthesized logic cells | about 50,000 (plan) | 135,446; 134,348 with the synthesis of fab3d7a; 134,588 on the RTL of d6d8c45 and 135,254 with the synthesis of 519b7f1 (18,677 flops) | `make synth`, commits ef498d6 and fab3d7a; `runs/19_register_names_kept.rst` |
 | placed setup WNS at SS, ideal clocks | -50 ps (placement bar) | +16.2 ps; -42.4 ps with the flow of 2b19891; +1.0 ps with cells padded (flow of 38e7124, RTL of 8154bf0) and -54.7 ps with the same flow on the RTL of d6d8c45; +20.0 ps (hold +29.0 ps, 22,769 um2, 6.2% SLVT) with the flow of e905cd2 | `runs/07_rtl_freeze.rst`, commit ef498d6; `runs/16_west_pins.rst`; `runs/17_padding_and_layers.rst`; `make timing` on the resize database of the flow of e905cd2 |
 | hold WNS at SS, ideal clocks | 0 | +33.0 ps | `runs/07_rtl_freeze.rst`, commit ef498d6 |
