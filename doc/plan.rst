@@ -532,7 +532,10 @@ Clock tree
 A chain of BUFx16f buffers, 80 um apart on M6 and M7 with double spacing,
 carries ``clk_core`` from the southwest corner north to the middle band and
 east along it to the core centre. There the five unit clock gates, a buffer
-for the registers that no gate drives, and the divider sit in one row. Each
+for the registers that no gate drives, and the divider sit in one row. The
+divider's mux is held there while the tree is built, since the tree builder
+would otherwise move it toward the ``clk_cfg`` registers and leave its two
+inverters driving that wire. Each
 of these heads gets a tree of its own from the tree builder, with SLVT
 buffers, and the builder balances the heads' latencies against each other.
 The tree's branch points may fall over the macros, which are narrow, and
@@ -541,7 +544,9 @@ are legalized into the next pin channel.
 The SRAMs' clock pins are taken off before the tree is built. Each SRAM
 then gets a buffer beside its clock pin, fed from the lowest tree net above
 all the registers that launch into its inputs, and moved one net up the
-tree while it leads the earliest of them by less than 55 ps at SS.
+tree while it leads the earliest of them by less than 85 ps in the flow's
+view, which holds SS and FF in one session and reads about 20 ps more lead
+than a session of FF alone.
 
 The spine alone reaches the core centre at about 205 ps at SS (135 ps at
 FF), which leaves too little of the 350 ps insertion target for the gates
