@@ -140,10 +140,14 @@ The setup left is on the exchange's write registers of bank 0 and 1
 All 24 are repair buffers beside the west end of the middle band, where a
 20 um window found no free sites. The ECO now legalizes within 60 um, as
 the earlier stages do (commit e9461b0, and 9bde762 on top of ba03af0 for
-this database), and the stage was started again.
+this database), and the stage was started again. It repeated the round's
+figures, legalized every cell, and found 2,717 cells added and 33,782 nets
+to route again. Its incremental global route of those nets was still
+running after about 70 minutes, and we stopped the stage there, to give the
+machine to the build of ``22_current_flow_to_clock_tree.rst``.
 
 Not run
 -------
 
-``final`` and sign-off had not run on this database when this record was
-written.
+The ECO's routing, its test-mode round, ``final`` and sign-off did not run
+on this database.

@@ -210,8 +210,9 @@ Open:
   took setup at SS from -410.3 to -190.0 ps and hold to +10.0 ps in the
   flow's view, and then stopped in legalization (DPL-0036, 24 repair
   buffers beside the west end of the middle band); it now legalizes within
-  60 um (e9461b0). The setup left is on the exchange's write registers
-  behind `port_sel`.
+  60 um (e9461b0). Run again, it legalized every cell and was stopped by
+  hand in the incremental global route of its 33,782 changed nets. The
+  setup left is on the exchange's write registers behind `port_sel`.
 
 ## Use
 
