@@ -175,6 +175,27 @@ for {set pass 0} {$pass < $sram_lead_passes} {incr pass} {
     break
   }
 }
+# TAPS
+# A hung SRAM's buffer loads the tree net that it was moved to with the long
+# wire to the SRAM, which delays that net's registers. A buffer at the tap,
+# beside the net's driver, takes the wire off the tree net.
+set index 0
+dict for {name entry} $hung {
+  lassign $entry buffer nets level registers
+  set net [lindex $nets $level]
+  lassign [[driver_inst $net] getLocation] x y
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_tap_[incr index]]
+  $tap setSourceType TIMING
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block sram_tap_net_$index]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm A] disconnect
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+}
+
 estimate_parasitics -placement
 dict for {name entry} $hung {
   lassign $entry buffer nets level registers

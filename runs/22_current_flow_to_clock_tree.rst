@@ -74,6 +74,45 @@ long wire to its clock pin, and the other sinks of that net then see the
 slew. A buffer at the tap, ahead of that wire, is the change that this
 points to.
 
+Buffers at the SRAM taps
+------------------------
+
+The register on the worst transition, ``u_butterfly.fetch.mem_we_reg`` at
+(164.9, 253.7) um, hangs directly on a branch net of the engine's tree
+(``clknet_5_11__leaf_clk_engine``), whose driver stands 135 um away at
+(214.8, 168.3) um and whose other sinks are six leaf buffers. That net
+carries no SRAM, so the paragraph above guessed wrong about this pin.
+
+Each hung SRAM's buffer now gets a second buffer at its tap, beside the
+driver of the tree net that it was moved to, so that the long wire to the
+SRAM hangs on its own buffer. On the tree alone (``TREE_ONLY=1`` on the
+resize database of this build, clock report with placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - clk_core insertion SS / FF (ps)
+     - clk_core skew SS / FF (ps)
+     - clock transition (ps)
+     - SRAM lead at FF (ps)
+   * - flow of e905cd2
+     - 462.1 to 589.1 / 316.3 to 420.8
+     - 127.0 / 104.5
+     - 183.9
+     - 58.8 to 117.4
+   * - with buffers at the taps
+     - 462.1 to 563.1 / 316.3 to 401.1
+     - 101.0 / 84.8
+     - 183.9
+     - 30.4 to 98.9
+
+The tree alone gave the same figures as the full clock-tree stage for the
+flow of e905cd2. The taps took 26 ps off the skew at SS and 20 ps at FF,
+since the registers that share a net with a hung SRAM's wire no longer
+wait for it. The lead loop runs before the taps are added, so each SRAM
+lost about 20 ps of lead, and bank 0 now leads by only 30.4 ps at FF.
+
 Not run
 -------
 
