@@ -12,7 +12,7 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}  ;#
 set cts_root_buffer BUFx12f_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL  ;# drives the SRAM's 25 fF clock pin
 set clock_gate_master ICGx4_ASAP7_75t_SL    ;# the synthesized ICGx1 can't drive a tree's top wire
-set clock_wire_max 150.0         ;# um, longer clock wires get a buffer after the SRAMs are hung; below 151 um a buffer adds delay (RSZ-0065)
+set clock_wire_max 90.0          ;# um, longer clock wires get a buffer after the SRAMs are hung; the spine's 78 um steps stay whole
 set free_branch_buffer BUFx12f_ASAP7_75t_SL  ;# head of the free registers' branch, beside the unit gates
 set sram_lead 85.0               ;# ps by which an SRAM's clock leads its earliest launching register in the flow's view, 47 to 75 at FF alone
 set sram_lead_passes 6

@@ -107,11 +107,24 @@ resize database of this build, clock report with placement parasitics):
      - 183.9
      - 30.4 to 98.9
 
+   * - and clock wires over 90 um buffered
+     - 462.1 to 556.6 / 316.3 to 387.4
+     - 94.5 / 71.1
+     - 101.9
+     - 33.4 to 98.9
+
 The tree alone gave the same figures as the full clock-tree stage for the
 flow of e905cd2. The taps took 26 ps off the skew at SS and 20 ps at FF,
 since the registers that share a net with a hung SRAM's wire no longer
 wait for it. The lead loop runs before the taps are added, so each SRAM
-lost about 20 ps of lead, and bank 0 now leads by only 30.4 ps at FF.
+lost about 20 ps of lead, and bank 0 then led by only 30.4 ps at FF.
+
+With the taps in, buffering every clock wire over 90 um rather than 150 um
+also took the long branch wire off ``mem_we_reg``: the worst transition fell
+to 101.9 ps (a leaf buffer of the equalizer), and the skew at FF met its
+80 ps target. On the tree of ``20_clock_divider_and_leads.rst``, without
+taps, the same setting had added skew. Both changes are in the flow now
+(eb0623f and the commit of this table).
 
 Not run
 -------
