@@ -82,10 +82,10 @@ lists every run.
 | four-state reset | no unknown control output | 17 of 17 checks | `scripts/reset_xcheck.py`, commit ef498d6 |
 | gate-level bench | all runs pass from every start | 12 of 12 on the synthesized and on the final netlist (24 of 24 items); on the synthesized netlist of d6d8c45, 2 of 24 items with the bench of 353c7fc and 24 of 24 with the bench of 351f4cc | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d; `signoff run --only gatesim` on an unplaced database of the synthesis of ba03af0, whose final items repeat the synthesized netlist |
 | final netlist equal to synthesized | proved | proved (scan held off) | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d |
-| clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF (clk_cfg's registers counted in); 457.1 to 568.1 ps at SS and 309.5 to 396.8 ps at FF on the tree alone | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
+| clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF (clk_cfg's registers counted in); 457.1 to 568.1 ps at SS and 309.5 to 396.8 ps at FF on the tree alone; 462.1 to 556.6 ps at SS and 316.3 to 387.4 ps at FF on the tree alone of ef3304d | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
 | clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF; on the tree alone with the divider's mux held, 573 to 579 ps at SS and 347 to 351 ps at FF; after the clock-tree stage of the flow of e905cd2, 563.8 to 573.8 ps at SS and 339.8 to 346.1 ps at FF | same; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
-| register skew | 80 ps | 131 ps at SS, 91 ps at FF (clk_cfg's registers counted in clk_core); on the tree alone, 111.0 ps at SS and 87.3 ps at FF; 127.0 ps at SS and 104.5 ps at FF after the clock-tree stage of the flow of e905cd2; 101.0 ps at SS and 84.8 ps at FF on the tree alone with buffers at the SRAM taps (eb0623f) | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
-| clock transition | 80 ps | 163 ps at SS, 166 ps at FF; 136.3 ps on the tree alone; 183.9 ps after the clock-tree stage of the flow of e905cd2, beside a hung SRAM | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
+| register skew | 80 ps | 131 ps at SS, 91 ps at FF (clk_cfg's registers counted in clk_core); on the tree alone, 111.0 ps at SS and 87.3 ps at FF; 127.0 ps at SS and 104.5 ps at FF after the clock-tree stage of the flow of e905cd2; 101.0 ps at SS and 84.8 ps at FF on the tree alone with buffers at the SRAM taps (eb0623f), and 94.5 ps at SS and 71.1 ps at FF with clock wires over 90 um buffered as well (ef3304d) | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
+| clock transition | 80 ps | 163 ps at SS, 166 ps at FF; 136.3 ps on the tree alone; 183.9 ps after the clock-tree stage of the flow of e905cd2; 101.9 ps on the tree alone of ef3304d | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
 | SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs; 47.5 to 74.6 ps on the tree alone with leads of 85 ps in the flow's view; 58.8 to 117.4 ps after the clock-tree stage of the flow of e905cd2 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
 | hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone; +18.5 ps at SS and +9.9 ps at FF in the flow's view with the flow of e905cd2, after 5,600 hold buffers | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/22_current_flow_to_clock_tree.rst` |
 | timing after global routing and repair | setup 0, hold 0 | setup -41.3 ps at SS, hold +9.7 ps at SS and +9.1 ps at FF (flow's view); hold -20.0 ps at FF in a session of FF alone | `runs/10_global_route.rst`, flow of commit d87581c |
@@ -146,12 +146,12 @@ Open:
   targets. The spine alone reaches the core centre at about 205 ps at SS,
   so the 350 ps insertion target is out of reach at SS with this spine.
   The skew left is inside the unit branches, from registers far from the
-  bulk of their unit. The worst clock transition is on the loader's
-  branch, whose registers sit in the west column far from its gate; a
-  buffer on every clock wire over 90 um met 80 ps but added 14 ps of skew
-  (`runs/20_clock_divider_and_leads.rst`). The divider's mux, the SRAM
-  leads and the clock-tree stage's hold exception of that record have not
-  yet run through a full flow.
+  bulk of their unit. With buffers at the SRAM taps and on every clock
+  wire over 90 um (ef3304d), the tree alone meets the skew target at FF
+  (71.1 ps) but not at SS (94.5 ps), and its worst clock transition is
+  101.9 ps (`runs/22_current_flow_to_clock_tree.rst`); neither change has
+  run through a full clock-tree stage yet. The clock-tree stage now repairs
+  2,443 hold endpoints with 5,600 buffers, which is not yet examined.
 * Hold: the flow's sessions hold SS and FF together, and OpenSTA then
   gives clk_cfg the SS latency up to the divider at FF, so hold from
   clk_core into clk_cfg reads about 200 ps short at FF and the other way
