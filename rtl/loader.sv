@@ -403,6 +403,7 @@ module loader (
   logic        write_q;
   logic [87:0] write_word;
   logic [7:0]  write_en;
+  logic [7:2]  write_en_upper;
   logic        write_measure;
   logic [87:0] read_word;
   logic [87:0] request_word;
@@ -481,12 +482,18 @@ module loader (
     end
   end
 
+  // Lanes 0 and 1 are written by every fold and every plain beat, so their
+  // enables are constant. As registers without a reset that only ever load 1,
+  // synthesis tied them to 1 and the netlist had no register to compare with
+  // the RTL's (sign-off's rtl check, 83 registers behind them).
+  assign write_en = {write_en_upper, 2'b11};
+
   always_ff @(posedge clk) begin
     if (compute) begin
-      write_en <= 8'hff;
+      write_en_upper <= 6'h3f;
       write_measure <= 1'b1;
     end else if (plain_fill) begin
-      write_en <= 8'h03;
+      write_en_upper <= 6'h00;
       write_measure <= checking ? check_size == 2'd1 : !fold;
     end
   end

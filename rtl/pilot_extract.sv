@@ -504,6 +504,13 @@ module pilot_extract (
   end
 
   logic [4:0]   read_pending;
+  logic [7:2]   rd_en_upper;
+
+  // Lanes 0 and 1 are read by every search and every output pair, so their
+  // enables are constant. As registers without a reset that only ever load 1,
+  // synthesis tied them to 1 and the netlist had no register to compare with
+  // the RTL's (sign-off's rtl check, 83 registers behind them).
+  assign rd_en = {rd_en_upper, 2'b11};
 
   always_ff @(posedge clk_pilot) begin
     if (!rst_n) begin
@@ -517,7 +524,7 @@ module pilot_extract (
 
   always_ff @(posedge clk_pilot) begin
     if (stage_b_valid) begin
-      rd_en <= 8'hFF;
+      rd_en_upper <= 6'h3F;
       for (int j = 0; j < 8; j++) begin
         rd_word[11*j +: 11] <= search_pos[j][12:2];
       end
@@ -528,7 +535,7 @@ module pilot_extract (
       tag_pipe[0].half <= stage_b_half;
       tag_pipe[0].last <= stage_b_last;
     end else if (output_issue) begin
-      rd_en <= 8'h03;
+      rd_en_upper <= 6'h00;
       rd_word <= {66'd0, pair_pos[1][12:2], pair_pos[0][12:2]};
       tag_pipe[0] <= skip_read ? '0 : pair_tag;
       tag_pipe[0].lane <= pair_pos[0][1:0];
