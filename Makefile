@@ -80,8 +80,12 @@ TIMING_COMMAND := $(call openroad,report,$(PNR)/4_resized.odb,)
 CTS_SETUP := $(FLOW_SETUP) flow/route_settings.tcl flow/clock_tree.tcl
 FINAL_ODB := $(PNR)/6_final.odb
 
-CTS_INPUTS := $(CTS_SETUP) flow/cts.tcl $(CONSTRAINTS) $(PNR)/4_resized.odb
-CTS_COMMAND := $(call openroad,cts,$(PNR)/4_resized.odb,$(PNR)/5_cts.odb)
+# The tree stage reorders the scan chains by clock net and writes their new
+# order beside its database.
+SCAN_CHAINS_CTS := $(PNR)/scan_chains_cts.txt
+CTS_INPUTS := $(CTS_SETUP) flow/cts.tcl flow/scan_reorder.tcl $(CONSTRAINTS) $(PNR)/4_resized.odb $(PNR)/scan_chains.txt
+CTS_COMMAND := export SCAN_CHAINS=$(PNR)/scan_chains.txt SCAN_CHAINS_CTS=$(SCAN_CHAINS_CTS) \
+  && $(call openroad,cts,$(PNR)/4_resized.odb,$(PNR)/5_cts.odb)
 
 GROUTE_INPUTS := $(CTS_SETUP) flow/groute.tcl $(CONSTRAINTS) $(PNR)/5_cts.odb
 GROUTE_COMMAND := $(call openroad,groute,$(PNR)/5_cts.odb,$(PNR)/5_groute.odb)
@@ -151,7 +155,7 @@ $(STAMPS)/timing: $(STAMPS)/resize FORCE
 	$(call stage,timing,$(TIMING_INPUTS),$(LOGS)/report.log,$(TIMING_COMMAND))
 
 $(STAMPS)/cts: $(STAMPS)/resize FORCE
-	$(call stage,cts,$(CTS_INPUTS),$(PNR)/5_cts.odb,$(CTS_COMMAND))
+	$(call stage,cts,$(CTS_INPUTS),$(PNR)/5_cts.odb $(SCAN_CHAINS_CTS),$(CTS_COMMAND))
 
 $(STAMPS)/groute: $(STAMPS)/cts FORCE
 	$(call stage,groute,$(GROUTE_INPUTS),$(PNR)/5_groute.odb,$(GROUTE_COMMAND))
@@ -221,7 +225,7 @@ endef
 # middle band's density cap.
 FLOORPLAN_CHECK := $(PYTHON) scripts/check_floorplan.py --floorplan $(PNR)/1_floorplan.odb \
   --placed $(PNR)/3_place_scan.odb --chains $(PNR)/scan_chains.txt --settings flow/settings.tcl
-SCAN_CHECK := $(PYTHON) scripts/scan_shift.py --odb $(FINAL_ODB) --chains $(PNR)/scan_chains.txt
+SCAN_CHECK := $(PYTHON) scripts/scan_shift.py --odb $(FINAL_ODB) --chains $(SCAN_CHAINS_CTS)
 CLOCK_CHECK := $(PYTHON) scripts/clock_report.py --odb $(FINAL_ODB) --out $(REPORTS)/clock.txt
 FINAL_CHECK := $(PYTHON) scripts/check_final.py --odb $(FINAL_ODB) --out $(REPORTS)/final.txt --revb $(REPORTS)/revb.txt
 

@@ -206,6 +206,11 @@ dict for {name entry} $hung {
 # The hung SRAMs and the gates' top wires can leave long clock wires.
 repair_clock_nets -max_wire_length $clock_wire_max
 
+# SCAN ORDER
+# Each chain's flops are regrouped by the tree's clock nets (scan_reorder.tcl).
+source flow/scan_reorder.tcl
+scan_reorder [stage_env SCAN_CHAINS] [stage_env SCAN_CHAINS_CTS]
+
 if {[info exists ::env(TREE_ONLY)] && $::env(TREE_ONLY) eq "1"} {
   # Judging the tree alone: legalized, no repair.
   detailed_placement -max_displacement $dpl_max_displacement
