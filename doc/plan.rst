@@ -548,6 +548,12 @@ tree while it leads the earliest of them by less than 85 ps in the flow's
 view, which holds SS and FF in one session and reads about 20 ps more lead
 than a session of FF alone.
 
+In the test modes the divider's mux passes the clock on its bypass input,
+which skips the divider's flop and inverter. Four buffers on that input
+stand for them, so that ``clk_cfg``'s registers are clocked at about the
+same time in every mode and hold between the two register groups does not
+depend on the mode.
+
 The spine alone reaches the core centre at about 205 ps at SS (135 ps at
 FF), which leaves too little of the 350 ps insertion target for the gates
 and the tree below them at SS.
@@ -587,7 +593,11 @@ Test
 
 Full scan covers every flop but the reset synchronizers and the clock
 divider, in 8 chains stitched by location after global placement. The scan
-ports are in the RTL. Shift runs at 100 MHz.
+ports are in the RTL. Shift runs at 100 MHz. Once the clock tree is built,
+each chain keeps its flops and ports but is reordered so that the flops of
+one clock net follow each other, in location order, with the ``clk_cfg``
+registers last: shift paths then see little skew, and the chain crosses
+between the two clocks once.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -213,11 +213,13 @@ proc free_scan_enable {} {
 # and sign-off times each corner alone. In the test modes the register clock
 # bypasses the divider's flop and reaches the clk_cfg registers earlier, where
 # sign-off found hold from clk_cfg into clk_core 43.8 ps short at FF while the
-# functional mode met it, so functional repair holds those paths 50 ps above
-# the SDC's 5 ps.
+# functional mode met it. The tree stage now delays the bypass input by as much
+# as the divider's flop and inverter (cts.tcl), which left clk_cfg in capture
+# mode within 12 ps of its functional arrival at SS and 0.1 ps at FF; repair
+# holds clk_cfg-to-clk_core paths 15 ps above the SDC's 5 ps to cover that.
 proc functional_hold_exceptions {} {
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-  set_clock_uncertainty -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core] 55
+  set_clock_uncertainty -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core] 20
 }
 
 # REPORTS

@@ -130,6 +130,36 @@ set end_net [$block findNet $spine_end]
 move_pin u_clock_divider.u_flop/CLK $end_net
 move_pin u_clock_divider.u_mux/A1 $end_net
 
+# In the test modes the mux passes the clock on its bypass input, which skips
+# the divider's flop and inverter, so clk_cfg's registers were clocked about
+# 50 ps (FF) to 110 ps (SS) ahead of their functional arrival, and sign-off
+# found hold from clk_cfg into clk_core 43.8 ps short at FF in shift and
+# capture. A chain of buffers on the bypass input stands for the flop and the
+# inverter. On the tree of ef3304d, four BUFx2 brought clk_cfg's arrival in
+# capture mode to 340.2 ps at FF (functional 340.2) and 551.6 ps at SS
+# (functional 563.9), in sessions of one corner each.
+# The buffers are made in the database, as the SRAM taps are below, since
+# insert_buffer stops here with EST-0104.
+set bypass_net $end_net
+set divider_mux_inst [$block findInst u_clock_divider.u_mux]
+lassign [$divider_mux_inst getLocation] mux_x mux_y
+for {set index 0} {$index < $bypass_delay_count} {incr index} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bypass_delay_cell] clock_bypass_$index]
+  $buffer setSourceType TIMING
+  $buffer setLocation $mux_x $mux_y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  set net [odb::dbNet_create $block clock_bypass_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $bypass_net
+  [$buffer findITerm Y] connect $net
+  set bypass_net $net
+}
+set bypass_pin [$divider_mux_inst findITerm A1]
+$bypass_pin disconnect
+$bypass_pin connect $bypass_net
+puts "Bypass input of the divider's mux: $bypass_delay_count $bypass_delay_cell"
+
 # BRANCHES
 set heads [list $free_buffer]
 foreach inst [$block getInsts] {

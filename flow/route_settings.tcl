@@ -16,6 +16,8 @@ set clock_wire_max 90.0          ;# um, longer clock wires get a buffer after th
 set free_branch_buffer BUFx12f_ASAP7_75t_SL  ;# head of the free registers' branch, beside the unit gates
 set sram_lead 85.0               ;# ps by which an SRAM's clock leads its earliest launching register in the flow's view, 47 to 75 at FF alone
 set sram_lead_passes 6
+set bypass_delay_cell BUFx2_ASAP7_75t_R  ;# on the divider mux's bypass input, standing for the divider's flop and inverter
+set bypass_delay_count 4
 set hold_margin 10               ;# ps
 set cts_setup_margin 10          ;# ps
 
