@@ -148,7 +148,6 @@ for {set index 0} {$index < $bypass_delay_count} {incr index} {
   $buffer setSourceType TIMING
   $buffer setLocation $mux_x $mux_y
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   set net [odb::dbNet_create $block clock_bypass_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $bypass_net
@@ -158,6 +157,10 @@ for {set index 0} {$index < $bypass_delay_count} {incr index} {
 set bypass_pin [$divider_mux_inst findITerm A1]
 $bypass_pin disconnect
 $bypass_pin connect $bypass_net
+# Held against repair, which would otherwise take them for a slow clock path.
+for {set index 0} {$index < $bypass_delay_count} {incr index} {
+  [$block findInst clock_bypass_$index] setDoNotTouch 1
+}
 puts "Bypass input of the divider's mux: $bypass_delay_count $bypass_delay_cell"
 
 # BRANCHES
