@@ -8,8 +8,8 @@
 # flops and its ports, and is reordered so that the flops of one clock net
 # follow each other:
 # - the flops of a chain are grouped by the clock net at their clock pin;
-# - the groups run in the order of their members' mean position in the
-#   location order, and each group's members in that order;
+# - the groups run in the order of their first member in the location
+#   order, and each group's members in that order;
 # - the groups of clk_cfg, whose registers hang below the divider, come last,
 #   so that the chain crosses between the clocks once, from clk_core into
 #   clk_cfg. In the test modes clk_cfg bypasses the divider's flop and reaches
@@ -87,6 +87,8 @@ proc scan_reorder {chains_in chains_out} {
   set chains [read_scan_chains $chains_in]
   set boundaries_before 0
   set boundaries_after 0
+  set length_before 0
+  set length_after 0
   set moved_outputs 0
   dict for {index insts} $chains {
     # Group by clock net, clk_core first.
@@ -98,15 +100,17 @@ proc scan_reorder {chains_in chains_out} {
       dict lappend groups $key [list $position $inst]
       incr position
     }
+    # A group takes the place of its first member. The chain runs up one half
+    # of its strip and back down the other, so a clock net that spans both
+    # halves has members near both ends of the order; at their mean position
+    # it sat at the turn, and the chain ran to it and back the length of the
+    # strip.
     set keyed {}
     dict for {key members} $groups {
-      set sum 0
-      foreach member $members {
-        incr sum [lindex $member 0]
-      }
-      lappend keyed [list [lindex $key 0] [expr {double($sum) / [llength $members]}] $members]
+      set first [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]
+      lappend keyed [list [lindex $key 0] $first $members]
     }
-    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
     # lsort is a merge sort, so it keeps the position order within each clock.
     set keyed [lsort -integer -index 0 $keyed]
     set order {}
@@ -119,15 +123,22 @@ proc scan_reorder {chains_in chains_out} {
       error "chain $index: reordering lost flops"
     }
 
-    # Count the neighbours on different clock nets, before and after.
+    # Count the neighbours on different clock nets, and the chain's length
+    # from flop to flop, before and after.
     foreach list [list $insts $order] name {before after} {
       set previous ""
+      set previous_box ""
       foreach inst $list {
         set net [[$inst findITerm CLK] getNet]
         if {$previous ne "" && $net ne $previous} {
           incr boundaries_$name
         }
         set previous $net
+        set box [$inst getBBox]
+        if {$previous_box ne ""} {
+          incr length_$name [expr {abs([$box xMin] - [$previous_box xMin]) + abs([$box yMin] - [$previous_box yMin])}]
+        }
+        set previous_box $box
       }
     }
 
@@ -190,6 +201,8 @@ proc scan_reorder {chains_in chains_out} {
     }
   }
   close $channel
-  puts "scan reorder: neighbours on different clock nets $boundaries_before -> $boundaries_after;\
- $moved_outputs scan outputs moved; $removed idle buffers removed"
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "scan reorder: neighbours on different clock nets %d -> %d; %.0f -> %.0f um from flop to flop;\
+ %d scan outputs moved; %d idle buffers removed" $boundaries_before $boundaries_after \
+    [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] $moved_outputs $removed]
 }
