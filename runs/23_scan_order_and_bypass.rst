@@ -1,0 +1,206 @@
+Hold after the clock tree: scan order and the divider's bypass
+===============================================================
+
+The clock-tree stage of the flow of e905cd2 repaired 2,443 hold endpoints
+with 5,600 buffers (``22_current_flow_to_clock_tree.rst``), 3.7 times rev
+B's budget of added cells, and the endpoints were not examined. This run
+looked at them, found two causes, and changed the flow for both. The RTL
+also changed once, for the rtl check. The design was then rebuilt from
+synthesis with these changes.
+
+What was run
+------------
+
+- Hold analysis on the tree alone of ef3304d (``TREE_ONLY=1``, the resized
+  database of the flow of e905cd2, placement parasitics): OpenROAD sessions
+  of one corner each and of SS and FF together, under
+  ``constraints/pincer_fft.sdc`` with ``scan_en`` left free as the flow
+  leaves it, with and without the flow's hold exceptions;
+  ``report_checks -path_delay min -slack_max 10 -format summary`` and the
+  endpoints counted by launching and capturing register group (clk_cfg's
+  registers are ``u_axi_regs``) and by pin.
+- The same sessions after the chains were reordered, and sessions under
+  ``constraints/capture.sdc`` with buffers added on the divider mux's
+  bypass input.
+- The full clock-tree stage of the flow of 673e642 on the same resized
+  database (the build of main), as the reference for the stage.
+- ``signoff run signoff/pincer_fft.toml --only rtl`` on an unplaced
+  database of the synthesis of the RTL of 99f46d9, made as in
+  ``19_register_names_kept.rst``; ``make bench`` and ``make coverage`` on
+  that RTL.
+- ``make pnr`` and ``make groute`` with 6 and 8 threads in a worktree of
+  the flow, from synthesis: b511fa0 to resize, then the clock-tree stage of
+  e6305b7 (stopped after its repair, see below) and of 667fe73, which went
+  on to global routing.
+
+Causes
+------
+
+Endpoints with less than the flow's 10 ps hold margin on the tree of
+ef3304d, in a session of FF alone with the flow's exceptions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch to capture, pin
+     - endpoints under 10 ps
+     - of them negative
+   * - clk_core to clk_core, scan input
+     - 1,945
+     - 854
+   * - clk_cfg to clk_core, scan input
+     - 95
+     - 95
+   * - clk_cfg to clk_core, data
+     - 154
+     - 138
+   * - input ports to clk_core, data
+     - 177
+     - 85
+   * - clk_core to clk_core, data
+     - 32
+     - 9
+
+1. Scan order. The stitch orders each chain by location before the tree
+   exists, so neighbours hang on different leaves: 13,921 of the 18,660
+   neighbour pairs had different clock nets. A shift path is a flop's QN
+   straight into the next flop's SI, about 30 ps at FF, which covers little
+   skew.
+2. The 55 ps of hold uncertainty that the flow put on clk_cfg-to-clk_core
+   paths, because in the test modes the mux's bypass input skips the
+   divider's flop and inverter and clocks clk_cfg's registers early. Those
+   254 endpoints needed about 7 ns of added delay at FF.
+
+In the session of SS and FF together, the clk_cfg-to-clk_core data paths
+also read 162 endpoints short at SS, needing 11 ns in all, where a session
+of SS alone had none under 10 ps: the early clk_cfg latency up to the
+divider is taken from FF at both corners (the worst, -145.6 ps at SS,
+launches from ``u_axi_regs.twiddle_stage[81]_reg`` with the spine at FF's
+123.5 ps while the capture side sees SS's 203.8 ps). Buffers that meet FF
+give about twice their delay at SS, so this mostly rides on the FF repair;
+it was left as it is.
+
+Changes
+-------
+
+- ``flow/scan_reorder.tcl``, called by the clock-tree stage once the tree
+  is built: each chain keeps its flops and ports; its flops are grouped by
+  the clock net at their clock pin, each group placed at its first member
+  in the stitch's order, members in that order, and clk_cfg's groups last,
+  so that a chain crosses between the clocks once, from clk_core into
+  clk_cfg. It writes ``build/pnr/scan_chains_cts.txt``, which the scan
+  shift check of ``make signoff`` reads. Buffers that fed only an old shift
+  path are removed.
+- ``flow/cts.tcl``: four BUFx2 on the mux's bypass input stand for the
+  divider's flop and inverter. In capture mode, sessions of one corner:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clk_cfg register (``u_axi_regs.chan_cfg[6]_reg``)
+       - FF
+       - SS
+     * - functional mode
+       - 340.2 ps
+       - 563.9 ps
+     * - capture mode, no bypass buffers
+       - 290.8 ps
+       - 453.8 ps
+     * - capture mode, four BUFx2
+       - 340.2 ps
+       - 551.6 ps
+
+  The flow's hold uncertainty on clk_cfg-to-clk_core paths goes from 55 to
+  20 ps (``functional_hold_exceptions``).
+- RTL (99f46d9): lanes 0 and 1 of the loader's write enables and of the
+  pilot extractor's read enables are constants. They were registers
+  without a reset that only ever loaded 1, which synthesis tied to 1, and
+  the rtl check found 83 registers behind them that differ. The bench
+  passes 15 of 15 on the new RTL, coverage is 99.0% of lines and 98.3% of
+  branches, and the rtl check on the synthesized netlist passes 7 of its 8
+  items; the eighth fails only because ``signoff/pending`` still listed the
+  rtl check (``nothing fails under the pending row pincer_fft:rtl: remove
+  the row``). Its notes: compared with ``scan_en`` and ``test_mode`` at 0,
+  scan outputs not compared, and 31 of 58,933 compare points rest on
+  20,000 random cycles rather than a proof.
+
+The first reorder placed each group at its members' mean position. A
+clock net with flops in both halves of a strip then sat at the chain's
+turn, and the chain ran to it and back: the clock-tree stage of e6305b7
+buffered 660 nets with 4,610 buffers. With the group at its first member
+(667fe73) the chains measure 64,890 um from flop to flop against 125,142
+um as stitched.
+
+Results
+-------
+
+Tree alone of ef3304d, FF alone, endpoints under 10 ps: scan inputs from
+2,040 to 380 with the reorder (SS alone: 479 to 76).
+
+Clock-tree stage, in the flow's view (SS and FF in one session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow of 673e642, RTL of d6d8c45
+     - flow of e6305b7 (mean position), RTL of 99f46d9
+     - flow of 667fe73, RTL of 99f46d9
+   * - neighbours on different clock nets (of 18,660)
+     - 13,921 (no reorder)
+     - 14,182 to 2,721
+     - 14,182 to 2,721
+   * - repair_design buffers (nets)
+     - 2,826 (186), with 1,275 on shift paths from resize
+     - 4,610 (660)
+     - 3,279 (353)
+   * - hold endpoints and hold buffers
+     - 2,428 and 4,147
+     - 681 and 861
+     - 734 and 922
+   * - setup WNS at SS after repair
+     - -2.4 ps
+     - +7.0 ps
+     - +8.7 ps
+   * - hold WNS at SS / FF
+     - +21.5 / +9.8 ps
+     - +11.0 / +9.8 ps
+     - +11.0 / +9.9 ps
+   * - area (um2, macros included)
+     - 51,184
+     - not read
+     - 50,929
+
+The database of 667fe73 after the tree, read in sessions of one corner
+each without the flow's exceptions: functional mode worst hold +5.6 ps at
+FF and +12.8 ps at SS (``scan_en`` free); capture mode at FF -22.3 ps on 71
+endpoints, all AXI inputs into clk_cfg's registers and the two reset
+synchronizer pins; shift mode at FF -2.2 ps on 13, the same inputs. The ECO
+stage's test-mode round repairs under the capture constraints.
+
+Clock report of that database (``scripts/clock_report.py``, placement
+parasitics):
+
+.. code-block:: text
+
+   corner ss, parasitics placement
+     clk_core: 18235 registers, insertion 451.7 to 556.8 ps (max 350) MISS
+     clk_core: skew 105.1 ps (max 80) MISS
+     clk_cfg: 441 registers, insertion 578.7 to 583.6 ps (max 420) MISS
+     clock transition 91.2 ps at clkbuf_leaf_832_clk_eq/A (max 80) MISS
+   corner ff, parasitics placement
+     clk_core: 18235 registers, insertion 308.1 to 384.0 ps (max 350) MISS
+     clk_core: skew 75.9 ps (max 80) pass
+     clk_cfg: 441 registers, insertion 349.4 to 353.4 ps (max 420) pass
+     clock transition 87.2 ps at clkbuf_leaf_832_clk_eq/A (max 80) MISS
+     SRAM u_exchange.g_bank[0].bank.u_ram: clock 308.7 ps, earliest of 106 launching registers 334.8 ps, lead 26.1 ps (min 30) MISS
+
+Every other SRAM leads by 30.0 ps or more at FF. Bank 0's SRAM reached
+the top of the exchange's branch three levels up with 41.7 ps of lead in
+the flow's view, and its tap buffer then clocks it later.
+
+Synthesis of 99f46d9: 135,112 logic cells and 18,677 flops in the flat
+netlist. Resize: setup +18.8 ps at SS, 49,757 um2.
+
+Not done in this record: global and detailed routing of this build, the
+ECO, GDS and sign-off.
