@@ -202,5 +202,89 @@ the flow's view, and its tap buffer then clocks it later.
 Synthesis of 99f46d9: 135,112 logic cells and 18,677 flops in the flat
 netlist. Resize: setup +18.8 ps at SS, 49,757 um2.
 
-Not done in this record: global and detailed routing of this build, the
-ECO, GDS and sign-off.
+Global and detailed routing
+---------------------------
+
+``make groute`` (8 threads) and ``make route DROUTE_END_ITER=1`` (10
+threads, two router passes) on the same build, flow of 667fe73:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL of d6d8c45, flow of ba03af0 (``21_rebuild_to_detailed_route.rst``)
+     - RTL of 99f46d9, flow of 667fe73
+   * - global route overflow, M2 / M3 / M4 usage
+     - 0, 47.9% / 40.4% / 35.1%
+     - 0, 49.5% / 42.3% / 37.1%
+   * - global wire length
+     - 2.593 m
+     - 2.611 m
+   * - setup WNS at SS after global route, before / after repair (flow's view)
+     - not comparable (-300.6 ps after repair, behind the tree stage's hold buffers)
+     - -79.3 ps / +8.3 ps
+   * - hold WNS at SS / FF after repair (flow's view)
+     - +11.9 / +9.1 ps
+     - +17.3 / +9.7 ps
+   * - buffers added by the stage's repair (slew and capacitance, hold)
+     - not read
+     - 1,638 in 890 nets, 327
+   * - area after global route (um2, macros included)
+     - not read
+     - 51,131
+   * - router's count after pass 1 / pass 2
+     - 81,224 / 35,122
+     - 79,467 / 32,426
+   * - markers in the report after two passes
+     - 28,874
+     - 27,642
+   * - of them west of x = 40 um
+     - 58%
+     - 1.9%
+   * - detailed route time
+     - 49 min
+     - 33 min
+
+Markers after two passes (``route_drc.rpt``), by type and layer, the
+largest: end-of-line keep-out 3,921 on M2 and 3,808 on M4, metal spacing
+2,700 on M3, shorts 2,285 on M4 and 2,160 on M2. By 40 um square (x
+across, y up; counts):
+
+.. code-block:: text
+
+   y\x     0    40    80   120   160   200   240   280   320   360
+    240     0     0     1     0     5     0    16    12     0     0
+    200    17    15    21     1    23     0    36   179   195    68
+    160    44   548   634    20    12     6   101   350   154    26
+    120   386  3268  2861   467   187    84  1013  3776  1908    41
+     80    39   955  1228  1081   577   355  2818  1563   772    62
+     40    51    11    17     2     9     0  1011   136   147    53
+      0     0     2    20     8    26     0   165     8    51     0
+
+The density cap has taken the markers out of the west column (58% of
+them there before, 1.9% now) but their total fell only 4%: they now stand
+in the band just east of it (x 40 to 120 um, y 120 to 160 um) and in the
+east block (x 240 to 360 um, y 40 to 160 um). The global route's squares
+(``scripts/square_map.py`` on the database after global routing, 20 um
+squares) show why in the east block: 50 to 68% of the area outside the
+macros is cells there and 1,300 to 1,800 signal pins per 100 um2, against
+30 to 43% and 800 to 1,100 in the band; M2 has 87 to 96% of its tracks
+taken in both. The focus areas of ``18_west_congestion.rst``:
+
+.. code-block:: text
+
+   square (um)             cells  area  pins          M2          M3          M4          M5          M6          M7
+   x 2-40, y 140-180        2762    22   598     76 (18)     67 (11)     28 ( 2)     37 ( 2)     26 ( 0)     25 ( 3)
+   x 2-60, y 80-100         2827    32   806     81 (15)     76 ( 9)     27 ( 0)     42 ( 3)     20 ( 1)     26 ( 3)
+   x 80-240, y 100-140     18370    35   872     89 (31)     69 ( 3)     76 (12)     34 ( 0)     77 (25)     26 ( 1)
+
+(``18_west_congestion.rst`` read 93% (52) and 90% (41) on M2 and M3 in the first square.)
+
+.. image:: images/route_667fe73.png
+
+The picture (``flow/picture.tcl`` and ``scripts/layout_picture.py`` with
+the router's report) shows the markers in red over the middle band west of
+the centre and over the east block of multipliers, butterfly adders and
+equalizer.
+
+Not done in this record: the ECO, GDS and sign-off of this build.

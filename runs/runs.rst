@@ -321,3 +321,23 @@ The mutant runs are in ``03_mutants.rst``.
      -
      - 51,283 (with macros)
      - ``22_current_flow_to_clock_tree.rst``
+   * - scan chains reordered by clock net, bypass delay, constant enables
+     - 99f46d9 (flow of 667fe73)
+     - clock tree with repair
+     - +8.7 (flow's view)
+     - 0
+     - +11.0 (SS), +9.9 (FF)
+     -
+     -
+     - 50,929 (with macros)
+     - ``23_scan_order_and_bypass.rst``
+   * - same, global route with repair and two router passes
+     - 99f46d9 (flow of 667fe73)
+     - detailed route
+     - +8.3 (global route, flow's view)
+     - 0
+     - +17.3 (SS), +9.7 (FF)
+     - 0
+     - 27,642 (32,426 in the router's count)
+     - 51,131 (with macros)
+     - ``23_scan_order_and_bypass.rst``
