@@ -9,7 +9,7 @@ refreshes the channel's estimate grid from the scattered pilots, and sends
 every data cell equalized, with its channel state. It is one flat block on
 ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![routed layout of the frozen RTL (route of cd01231), one colour per unit, router markers in red](runs/images/route_cd01231.png)
+![routed layout of the RTL of 99f46d9 with the flow of 667fe73 after two router passes, one colour per unit, router markers in red](runs/images/route_667fe73.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the unit interfaces in `doc/units.rst`, the review
@@ -100,8 +100,9 @@ lists every run.
 | hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone; +18.5 ps at SS and +9.9 ps at FF in the flow's view with the flow of e905cd2, after 5,600 hold buffers; +11.0 ps at SS and +9.9 ps at FF with the flow of 667fe73 after 922 hold buffers (functional mode +5.6 ps at FF alone; capture mode -22.3 ps at FF on AXI inputs, left to the ECO's test round) | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/22_current_flow_to_clock_tree.rst`; `runs/23_scan_order_and_bypass.rst` |
 | timing after global routing and repair | setup 0, hold 0 | setup -41.3 ps at SS, hold +9.7 ps at SS and +9.1 ps at FF (flow's view); hold -20.0 ps at FF in a session of FF alone | `runs/10_global_route.rst`, flow of commit d87581c |
 | timing after global routing and repair, RTL of d6d8c45 | setup 0, hold 0 | setup -300.6 ps at SS (flow's view; -84.7 ps with SS alone and placement parasitics), on a clk_core to clk_cfg path that holds the clock-tree stage's 11 hold buffers; hold +11.9 ps at SS and +9.1 ps at FF | `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0 |
-| global-route overflow | 0 | 0 | `runs/10_global_route.rst`; `runs/21_rebuild_to_detailed_route.rst` |
-| detailed-route violations | 0 | 34,736 markers after two passes (the database signed off); 16,445 after seven passes of a full run that was stopped; 28,874 after two passes on the RTL of d6d8c45 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/12_detailed_route_passes.rst`; `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0 |
+| timing after global routing and repair, RTL of 99f46d9 | setup 0, hold 0 | setup +8.3 ps at SS, hold +17.3 ps at SS and +9.7 ps at FF (flow's view); on the extracted two-pass route, setup -46.5 ps at SS and hold -13.9 ps at FF before the ECO | `runs/23_scan_order_and_bypass.rst`, flow of 667fe73 |
+| global-route overflow | 0 | 0 | `runs/10_global_route.rst`; `runs/21_rebuild_to_detailed_route.rst`; `runs/23_scan_order_and_bypass.rst` |
+| detailed-route violations | 0 | 34,736 markers after two passes (the database signed off); 16,445 after seven passes of a full run that was stopped; 28,874 after two passes on the RTL of d6d8c45; 27,642 after two passes on the RTL of 99f46d9 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/12_detailed_route_passes.rst`; `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0; `runs/23_scan_order_and_bypass.rst`, flow of 667fe73 |
 | routing rule check | no violation, open or short | 42,969 violations, 9,334 shorts, no open | sign-off run of `runs/15_complete_signoff.rst`, database of commit 55e7d6d |
 | setup slack, every mode and corner | 0 | -99.8 ps (func, SS), 712 endpoints | sign-off run of `runs/15_complete_signoff.rst`, database of commit 55e7d6d |
 | hold slack, every mode and corner | 0 | -43.8 ps (shift and capture, FF), 219 endpoints; -6.1 ps in func at FF | sign-off run of `runs/15_complete_signoff.rst`, database of commit 55e7d6d |
@@ -181,10 +182,12 @@ Open:
 * Detailed routing: 28,874 markers after two passes on the RTL of
   d6d8c45 with the flow of ba03af0, 58% of them west of x = 40 um
   (`runs/21_rebuild_to_detailed_route.rst`), where the exchange's write
-  crossbar and read steering stand beside the loader. The density cap of
-  `runs/18_west_congestion.rst` clears that area in the global route but
-  crowds the band east of it, and its effect on the router is not yet
-  measured. The lasting fix is likely in the exchange's structure (one
+  crossbar and read steering stand beside the loader. With the density cap
+  of `runs/18_west_congestion.rst` (RTL of 99f46d9, flow of 667fe73) the
+  two passes leave 27,642, 1.9% of them west of x = 40 um: they now stand
+  in the band just east of the cap and in the east block of multipliers,
+  butterfly adders and equalizer, whose squares hold 50 to 68% cells and
+  1,300 to 1,800 signal pins per 100 um2 (`runs/23_scan_order_and_bypass.rst`). The lasting fix is likely in the exchange's structure (one
   write-crossbar slice per pin channel), which is an RTL change; 34,736 markers after the two
   passes of the database that was signed off; a full run was stopped after seven passes at
   16,445, falling a few percent a pass (`runs/12_detailed_route_passes.rst`).
