@@ -139,7 +139,8 @@ Closed:
 
 Open:
 
-* Mutants: 24 of 30 caught on the RTL of d6d8c45, 26 needed
+* Mutants: 24 of 30 caught on the RTL of d6d8c45 and again on that of
+  99f46d9, with the same six survivors, 26 needed
   (`signoff/pending`); the six left are argued unobservable in
   `runs/03_mutants.rst` (one is logically equivalent) but not proved by the
   tool.
