@@ -287,4 +287,19 @@ the router's report) shows the markers in red over the middle band west of
 the centre and over the east block of multipliers, butterfly adders and
 equalizer.
 
+Scan shift on the routed database
+---------------------------------
+
+``scripts/scan_shift.py`` on the database after the two router passes,
+with the chains that the clock-tree stage wrote
+(``build/pnr/scan_chains_cts.txt``):
+
+.. code-block:: text
+
+   PASS chain 7 of 2333 flops, 2342 bits shifted
+   scan_shift: PASS, 8 chains
+
+With the stitch's order (``build/pnr/scan_chains.txt``) on the same
+database it fails, as it should: ``scan_shift: FAIL, 14025 problems``.
+
 Not done in this record: the ECO, GDS and sign-off of this build.
