@@ -199,6 +199,39 @@ Every other SRAM leads by 30.0 ps or more at FF. Bank 0's SRAM reached
 the top of the exchange's branch three levels up with 41.7 ps of lead in
 the flow's view, and its tap buffer then clocks it later.
 
+Two changes for the clock transition and bank 0's lead were tried on the
+tree alone of the same resized database (``TREE_ONLY=1``, then the clock
+report) and not taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree alone
+     - skew SS / FF
+     - insertion SS
+     - clock transition
+     - SRAM leads under 30 ps at FF
+   * - stage as committed (667fe73; from its full stage)
+     - 105.1 / 75.9 ps
+     - 451.7 to 556.8 ps
+     - 91.2 ps
+     - bank 0 (26.1 ps)
+   * - clock wires over 70 um buffered, not 90
+     - 123.5 / 79.4 ps
+     - 523.8 to 647.3 ps
+     - 70.6 ps
+     - banks 0, 1, 3 (20.3 to 29.1 ps)
+   * - no tap where it took an SRAM under its lead, and tree nets over 75 ps
+       at their sinks split in two by a new buffer
+     - 120.1 / 86.5 ps
+     - 451.7 to 571.8 ps
+     - 72.8 ps
+     - banks 0, 1 (23.8 and 29.2 ps)
+
+The tap's buffer takes the SRAM's long wire off the tree net; without it
+that net reached 152 ps, and the split then put the SRAM behind one more
+buffer.
+
 Synthesis of 99f46d9: 135,112 logic cells and 18,677 flops in the flat
 netlist. Resize: setup +18.8 ps at SS, 49,757 um2.
 
