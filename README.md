@@ -251,7 +251,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the
 | `make synth` | synthesis to `build/synth/pincer_fft.v` and cells per unit |
 | `make pnr` | floorplan, scan swap, placement, scan stitch, resize |
 | `make timing` | timing and area report of the placed design |
-| `make cts`, `make groute`, `make route`, `make final` | clock tree with its repair, global routing with repair and antennas, detailed routing (`DROUTE_END_ITER=N` stops it, and the ECO's routing, after N+1 passes), fill with the final netlist, DEF and GDS |
+| `make cts`, `make groute`, `make route`, `make final` | clock tree with the scan chains reordered by clock net (`build/pnr/scan_chains_cts.txt`) and its repair, global routing with repair and antennas, detailed routing (`DROUTE_END_ITER=N` stops it, and the ECO's routing, after N+1 passes), fill with the final netlist, DEF and GDS |
 | `make eco` | post-route repair of slew, setup and hold on extracted parasitics, then a hold round under the capture SDC for the test modes, each with incremental routing of the changed nets; `final` reads its database |
 | `make clock` | insertion delay, skew, SRAM lead and clock transition of the tree at SS and FF |
 | `make views` | hand-off views of the final database: Liberty model and SPEF for SS, FF and TT (one session each), abstract LEF, pin order, SDC, GDS and netlists, then `scripts/check_views.py` |
