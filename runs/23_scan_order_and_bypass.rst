@@ -335,4 +335,27 @@ with the chains that the clock-tree stage wrote
 With the stitch's order (``build/pnr/scan_chains.txt``) on the same
 database it fails, as it should: ``scan_shift: FAIL, 14025 problems``.
 
-Not done in this record: the ECO, GDS and sign-off of this build.
+ECO
+---
+
+``make eco DROUTE_END_ITER=1 NUM_THREADS=10`` on the two-pass route. The
+functional round read the extracted SPEF:
+
+.. code-block:: text
+
+   eco (func): before
+   ss: setup WNS -46.5 ps, TNS -2304.9 ps; hold WNS 0.4 ps, TNS 0.0 ps
+   ff: setup WNS 149.3 ps, TNS 0.0 ps; hold WNS -13.9 ps, TNS -287.4 ps
+
+repair_design found 1,686 slew violations and inserted 1,593 buffers in
+1,298 nets; repair_timing took setup at SS from -46.5 to +0.2 ps (217
+endpoints, 254 cells resized, worst at the start ``u_loader.fold_or[1]_reg``)
+and hold from -13.9 to +10.0 ps with 363 hold buffers (407 endpoints), all
+on placement-free estimates of the repaired nets; legalization moved
+cells by 36.1 um at most. That is 1,956 cells and 11,233 nets to route
+again (33,782 nets on the build of ``21_rebuild_to_detailed_route.rst``,
+where setup started at -410.3 ps). The incremental global route of those
+nets then ran for 1 h 55 min on one core without finishing, and the run was
+stopped by hand to free the machine for the placement experiment of
+``24_placement_density.rst``. Its detailed routing, the test-mode round,
+``final``, GDS and sign-off did not run on this build.

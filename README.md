@@ -233,7 +233,13 @@ Open:
   buffers beside the west end of the middle band); it now legalizes within
   60 um (e9461b0). Run again, it legalized every cell and was stopped by
   hand in the incremental global route of its 33,782 changed nets. The
-  setup left is on the exchange's write registers behind `port_sel`.
+  setup left is on the exchange's write registers behind `port_sel`. On
+  the two-pass route of the RTL of 99f46d9 (flow of 667fe73) the functional
+  round started from -46.5 ps of setup and -13.9 ps of hold, repaired both
+  in the flow's view with 1,956 cells, and its incremental global route of
+  11,233 nets then ran for 1 h 55 min without finishing and was stopped
+  (`runs/23_scan_order_and_bypass.rst`). The incremental route needs
+  another way.
 
 ## Use
 
