@@ -341,3 +341,13 @@ The mutant runs are in ``03_mutants.rst``.
      - 27,642 (32,426 in the router's count)
      - 51,131 (with macros)
      - ``23_scan_order_and_bypass.rst``
+   * - placement density 0.50 (experiment, branch exp-density)
+     - 99f46d9 (flow of 667fe73 with density 0.50)
+     - detailed route, one pass
+     - -20.8 (global route, flow's view)
+     - -0.03
+     - +14.5 (SS), +9.7 (FF)
+     - 0
+     - 46,877 after one pass (69,854 in the router's count)
+     - 51,531 (with macros)
+     - ``24_placement_density.rst``

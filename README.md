@@ -188,7 +188,12 @@ Open:
   two passes leave 27,642, 1.9% of them west of x = 40 um: they now stand
   in the band just east of the cap and in the east block of multipliers,
   butterfly adders and equalizer, whose squares hold 50 to 68% cells and
-  1,300 to 1,800 signal pins per 100 um2 (`runs/23_scan_order_and_bypass.rst`). The lasting fix is likely in the exchange's structure (one
+  1,300 to 1,800 signal pins per 100 um2 (`runs/23_scan_order_and_bypass.rst`).
+  A placement density of 0.50 in place of 0.60 spread those areas by about
+  a tenth and gave 12% fewer violations in the router's first pass, for
+  29 to 40 ps of setup after each repair; it is not taken into the flow
+  (`runs/24_placement_density.rst`). About a quarter of the cells after the
+  tree are repair buffers, 34,299 of them from resize's slew repair. The lasting fix is likely in the exchange's structure (one
   write-crossbar slice per pin channel), which is an RTL change; 34,736 markers after the two
   passes of the database that was signed off; a full run was stopped after seven passes at
   16,445, falling a few percent a pass (`runs/12_detailed_route_passes.rst`).
