@@ -54,9 +54,7 @@ to `runs/17_padding_and_layers.rst`: synthesis keeps each unpacked array's
 words, repair buffers the test_mode net, the pin placer keeps pins 0.4 um
 apart, cells are padded in placement, the global route takes more capacity
 off M2 and M3, and the ECO stage runs a second, test-mode hold round ahead
-of `final`. The flow has changed again since that build, and these changes
-have been judged on their own and through the clock tree, but not yet
-routed: synthesis
+of `final`. The flow then changed again: synthesis
 keeps every flop's RTL name (`runs/19_register_names_kept.rst`, the rtl
 check from 2,736 to 83 differing registers on unplaced databases), and the
 clock tree holds the divider's mux beside its flop, leads every SRAM by 47
@@ -73,7 +71,14 @@ uncertainty that covered clk_cfg's early clock in the test modes. The
 tree stage now reorders each chain by clock net and delays the divider
 mux's bypass input by as much as the divider, and the RTL of 99f46d9 with
 the flow of 667fe73 needed 922 hold buffers there, with setup at +8.7 ps
-in the flow's view (`runs/23_scan_order_and_bypass.rst`).
+in the flow's view (`runs/23_scan_order_and_bypass.rst`). That build, the
+latest, went through global routing (no overflow, setup +8.7 ps after
+repair) to two router passes (27,642 markers, now in the band east of the
+west column and in the east block), and its ECO's functional round
+repaired setup and hold before its incremental global route was stopped;
+it has no final database, GDS or sign-off run. The figures of the status
+table and the open list below come from the commits they name; the last
+commit whose figures this README carries is 42b001b.
 Each figure below names the run and commit that gave it; `runs/runs.rst`
 lists every run.
 
