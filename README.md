@@ -72,7 +72,7 @@ tree stage now reorders each chain by clock net and delays the divider
 mux's bypass input by as much as the divider, and the RTL of 99f46d9 with
 the flow of 667fe73 needed 922 hold buffers there, with setup at +8.7 ps
 in the flow's view (`runs/23_scan_order_and_bypass.rst`). That build, the
-latest, went through global routing (no overflow, setup +8.7 ps after
+latest, went through global routing (no overflow, setup +8.3 ps after
 repair) to two router passes (27,642 markers, now in the band east of the
 west column and in the east block), and its ECO's functional round
 repaired setup and hold before its incremental global route was stopped;
