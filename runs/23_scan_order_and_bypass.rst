@@ -230,7 +230,8 @@ report) and not taken:
 
 The tap's buffer takes the SRAM's long wire off the tree net; without it
 that net reached 152 ps, and the split then put the SRAM behind one more
-buffer.
+buffer. The code of the second variant is on the branch
+``exp-clock-split``; the first is the setting ``clock_wire_max``.
 
 Synthesis of 99f46d9: 135,112 logic cells and 18,677 flops in the flat
 netlist. Resize: setup +18.8 ps at SS, 49,757 um2.
