@@ -107,8 +107,19 @@ The resize stage of both builds inserts about 35,000 buffers in about
 11,000 nets for about 13,000 slew violations (12,949 and 34,299 buffers at
 0.60, 13,055 and 36,495 at 0.50),
 8.5% of the area: a quarter of the design's cells after the tree are
-repair buffers, and each adds pins to the crowded squares. Which nets take
-them was not read.
+repair buffers, and each adds pins to the crowded squares.
+
+Where they go, read on the resized database at 0.60 (an OpenROAD script
+outside the flow that walks each buffer up to the first driver that is not
+a repair buffer): 34,812 buffers under 11,426 driving pins; 9,397 drivers
+take 1 to 4 buffers (20,376 in all), 2,028 take 5 to 19 (14,408), and one,
+the core reset's select mux, takes 28. The 690 drivers with 8 or more
+buffers (6,708 buffers) reach only 6 cells each on average, so these are
+long wires rather than wide fanouts; 144 of them feed the exchange's write
+register (1,240 buffers), and by the driver's place most lie at x 240 to
+320 um (3,418) and x 120 to 160 um (1,482). No net stands out: the buffers
+follow the length of the wires in general, under the 120 ps slew that the
+flow repairs to (25% below the SDC's 160 ps, the rev B working margin).
 
 Markers in the report after the one pass (46,877; the router counted
 69,854), by 40 um square (x across, y up):

@@ -198,7 +198,8 @@ Open:
   a tenth and gave 12% fewer violations in the router's first pass, for
   29 to 40 ps of setup after each repair; it is not taken into the flow
   (`runs/24_placement_density.rst`). About a quarter of the cells after the
-  tree are repair buffers, 34,299 of them from resize's slew repair. The lasting fix is likely in the exchange's structure (one
+  tree are repair buffers, 34,299 of them from resize's slew repair, one
+  to a few on each of about 11,000 long wires. The lasting fix is likely in the exchange's structure (one
   write-crossbar slice per pin channel), which is an RTL change; 34,736 markers after the two
   passes of the database that was signed off; a full run was stopped after seven passes at
   16,445, falling a few percent a pass (`runs/12_detailed_route_passes.rst`).
