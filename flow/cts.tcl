@@ -152,6 +152,9 @@ for {set index 0} {$index < $bypass_delay_count} {incr index} {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $bypass_net
   [$buffer findITerm Y] connect $net
+  # The supply pins are tied here, as global_connect leaves a held cell alone.
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
   set bypass_net $net
 }
 set bypass_pin [$divider_mux_inst findITerm A1]

@@ -59,8 +59,14 @@ proc read_scan_chains {path} {
   return $ordered
 }
 
-# The net between the chain's last flop and scan_out, and the pin on it that
-# leads to the port: the port itself or the first of its buffers.
+# The pin that leads to scan_out from the chain's last flop, and the net it
+# sits on: the port itself or the first of the port's own buffers. The walk
+# back stops at a net with other loads. Repair buffers the last flop's
+# output for its functional loads too, and the stage of 667fe73, which walked
+# on to the flop, moved such a buffer with all its loads onto the new last
+# flop: sign-off's equiv check found 21 registers whose next state differed
+# from the synthesized netlist (the loads of
+# u_pilot_extract.u_equalizer.s2_ya[16]_reg among them).
 proc scan_out_load {index} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm "scan_out\[$index\]"]
@@ -71,7 +77,7 @@ proc scan_out_load {index} {
     if {$driver eq ""} {
       error "scan_out\[$index\] has no driver"
     }
-    if {[is_register $driver]} {
+    if {[is_register $driver] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
       return [list $load $net]
     }
     if {![regexp {^BUF} [[$driver getMaster] getName]]} {
