@@ -2,8 +2,9 @@
 # Repairs what detailed routing leaves on the routed database: slew and
 # capacitance, setup at SS and hold at SS and FF, judged on parasitics
 # extracted from the routes. Only the nets whose pins were added, moved or
-# resized lose their wires; global routing and detailed routing then run
-# incrementally on those.
+# resized lose their wires, and global routing lays new guides for those
+# nets alone. The detailed router then routes the whole block again from the
+# guides, as the route stage does.
 set flow_corners {ss ff}
 source flow/settings.tcl
 source flow/route_settings.tcl
@@ -26,6 +27,11 @@ if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
 # With 20 um the legalizer found no place for 24 of the func round's 1,939
 # repair buffers beside the west end of the middle band (DPL-0036).
 set eco_max_displacement {60 60} ;# um, as in the earlier stages
+# The guides of the touched nets are laid among the routed wires, which fill
+# the crowded areas, so some overflow is expected and left to the detailed
+# router. The rounds against overflow are therefore few, and the
+# timing-driven mode, which times the design again on each round, is off.
+set eco_groute_iterations 3
 
 # PARASITICS FROM THE ROUTES
 # Extraction drops the router's patches from the database, so the SPEF of the
@@ -103,7 +109,6 @@ foreach net [signal_nets $block] {
 set cells_before [llength [$block getInsts]]
 
 # REPAIR
-global_route -start_incremental
 if {$eco_mode eq "func"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $repair_max_utilization
   repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
@@ -128,7 +133,55 @@ foreach net [signal_nets $block] {
 }
 puts [format "eco: %d cells added, %d nets to route again" \
   [expr {[llength [$block getInsts]] - $cells_before}] $touched]
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# GUIDES FOR THE NETS TO ROUTE AGAIN
+# global_route lays guides only for nets that have no wires, so after the
+# wires of the touched nets are gone it routes those nets alone: on the routed
+# database of 667fe73 it found no net to route before the ECO's edits. The
+# incremental mode (-start_incremental, -end_incremental) was tried first: on
+# that database its maze rounds on the 11,233 touched nets ran for 1 h 55 min
+# without finishing (runs/25_eco_route_and_signoff.rst).
+# The other nets keep the guides that the route stage stored.
+puts "eco: global route of the nets without wires"
+global_route -allow_congestion -congestion_iterations $eco_groute_iterations \
+  -critical_nets_percentage 0 -verbose -congestion_report_file $reports/congestion_eco.rpt
+puts "eco: global route done"
+
+# WIRES
+# The router routes the whole block again from the guides in any case. With
+# the route stage's wires left in, its second pass stopped with DRT-1231 on
+# u_pilot_extract.u_equalizer.window1[253]_reg/SI, whose neighbours and nets
+# the ECO had not changed, in both of two runs. The signal wires are removed,
+# so that it starts from guides alone, as in the route stage.
+foreach net [signal_nets $block] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# ACCESS POINTS
+# The routed database also keeps the access points that the route stage
+# chose. They are cleared, so that the router finds every pin's access
+# afresh. Clearing them alone did not stop the DRT-1231 error.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  $inst setPinAccessIdx -1
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+dict for {name master} $masters {
+  set sets 0
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      set sets [expr {max($sets, [llength [$mpin getPinAccess]])}]
+    }
+  }
+  for {set index 0} {$index < $sets} {incr index} {
+    $master clearPinAccess $index
+  }
+}
 
 # ROUTE
 detailed_route -output_drc $reports/eco_drc.rpt \
