@@ -74,11 +74,20 @@ the flow of 667fe73 needed 922 hold buffers there, with setup at +8.7 ps
 in the flow's view (`runs/23_scan_order_and_bypass.rst`). That build, the
 latest, went through global routing (no overflow, setup +8.3 ps after
 repair) to two router passes (27,642 markers, now in the band east of the
-west column and in the east block), and its ECO's functional round
-repaired setup and hold before its incremental global route was stopped;
-it has no final database, GDS or sign-off run. The figures of the status
-table and the open list below come from the commits they name; the last
-commit whose figures this README carries is 42b001b.
+west column and in the east block). Its routed database, without the ECO,
+was taken to GDS and through every check of sign-off in split runs
+(`runs/25_eco_route_and_signoff.rst`): setup -46.5 ps at SS (-99.8 ps on
+55e7d6d), 37,615 routing violations and 5,907 shorts, and the clocks check
+now passes. Equiv, rtl, gate-level bench, power and IR drop failed there
+from a fault of the tree stage's scan reorder, which had moved a repair
+buffer with its functional loads onto a chain's new last flop (21
+registers); c35b92d fixes it and ties the bypass buffers' supplies, which
+the grid check found loose. The build was restarted from the clock tree
+with that flow. The ECO's incremental global route is replaced by a plain
+global route of the touched nets (29 s); its detailed routing has not yet
+finished on a routed database. The figures of the status table and the
+open list below come from the commits they name; the last commit whose
+figures this README carries is 1561906.
 Each figure below names the run and commit that gave it; `runs/runs.rst`
 lists every run.
 
@@ -95,25 +104,27 @@ lists every run.
 | floorplan utilization | 46% | 45.9% | `runs/07_rtl_freeze.rst`, commit ef498d6 |
 | scan chains | 8, every flop | 8 of 2,300 or 2,301 flops, shift passes on the final netlist | `scripts/scan_shift.py`, `runs/13_first_signoff.rst`, commit 55e7d6d |
 | four-state reset | no unknown control output | 17 of 17 checks | `scripts/reset_xcheck.py`, commit ef498d6 |
-| gate-level bench | all runs pass from every start | 12 of 12 on the synthesized and on the final netlist (24 of 24 items); on the synthesized netlist of d6d8c45, 2 of 24 items with the bench of 353c7fc and 24 of 24 with the bench of 351f4cc | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d; `signoff run --only gatesim` on an unplaced database of the synthesis of ba03af0, whose final items repeat the synthesized netlist |
-| final netlist equal to synthesized | proved | proved (scan held off) | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d |
-| clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF (clk_cfg's registers counted in); 457.1 to 568.1 ps at SS and 309.5 to 396.8 ps at FF on the tree alone; 462.1 to 556.6 ps at SS and 316.3 to 387.4 ps at FF on the tree alone of ef3304d | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9 |
-| clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF; on the tree alone with the divider's mux held, 573 to 579 ps at SS and 347 to 351 ps at FF; after the clock-tree stage of the flow of e905cd2, 563.8 to 573.8 ps at SS and 339.8 to 346.1 ps at FF | same; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
-| register skew | 80 ps | 131 ps at SS, 91 ps at FF (clk_cfg's registers counted in clk_core); on the tree alone, 111.0 ps at SS and 87.3 ps at FF; 127.0 ps at SS and 104.5 ps at FF after the clock-tree stage of the flow of e905cd2; 101.0 ps at SS and 84.8 ps at FF on the tree alone with buffers at the SRAM taps (eb0623f), and 94.5 ps at SS and 71.1 ps at FF with clock wires over 90 um buffered as well (ef3304d) | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
-| clock transition | 80 ps | 163 ps at SS, 166 ps at FF; 136.3 ps on the tree alone; 183.9 ps after the clock-tree stage of the flow of e905cd2; 101.9 ps on the tree alone of ef3304d | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
-| SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs; 47.5 to 74.6 ps on the tree alone with leads of 85 ps in the flow's view; 58.8 to 117.4 ps after the clock-tree stage of the flow of e905cd2 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst` |
+| gate-level bench | all runs pass from every start | 12 of 12 on the synthesized and on the final netlist (24 of 24 items); on the synthesized netlist of d6d8c45, 2 of 24 items with the bench of 353c7fc and 24 of 24 with the bench of 351f4cc; on 99f46d9 with the flow of 667fe73, 12 of 24 (every run fails on the final netlist, from the scan-order fault) | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d; `signoff run --only gatesim` on an unplaced database of the synthesis of ba03af0, whose final items repeat the synthesized netlist; `runs/25_eco_route_and_signoff.rst` |
+| final netlist equal to synthesized | proved | proved (scan held off); 21 of 18,680 registers differ on 99f46d9 with the flow of 667fe73 (scan-order fault, fixed in c35b92d) | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/25_eco_route_and_signoff.rst` |
+| clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF (clk_cfg's registers counted in); 457.1 to 568.1 ps at SS and 309.5 to 396.8 ps at FF on the tree alone; 462.1 to 556.6 ps at SS and 316.3 to 387.4 ps at FF on the tree alone of ef3304d; 471.0 to 604.0 ps at SS and 326.9 to 423.7 ps at FF on the final database of 99f46d9 with the flow of 667fe73, no ECO | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/25_eco_route_and_signoff.rst` |
+| clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF; on the tree alone with the divider's mux held, 573 to 579 ps at SS and 347 to 351 ps at FF; after the clock-tree stage of the flow of e905cd2, 563.8 to 573.8 ps at SS and 339.8 to 346.1 ps at FF; 584.5 to 589.3 ps at SS and 360.2 to 364.3 ps at FF on that final database | same; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
+| register skew | 80 ps | 131 ps at SS, 91 ps at FF (clk_cfg's registers counted in clk_core); on the tree alone, 111.0 ps at SS and 87.3 ps at FF; 127.0 ps at SS and 104.5 ps at FF after the clock-tree stage of the flow of e905cd2; 101.0 ps at SS and 84.8 ps at FF on the tree alone with buffers at the SRAM taps (eb0623f), and 94.5 ps at SS and 71.1 ps at FF with clock wires over 90 um buffered as well (ef3304d); 133.0 ps at SS and 96.8 ps at FF on that final database | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
+| clock transition | 80 ps | 163 ps at SS, 166 ps at FF; 136.3 ps on the tree alone; 183.9 ps after the clock-tree stage of the flow of e905cd2; 101.9 ps on the tree alone of ef3304d; 90.8 ps on that final database | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
+| SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs; 47.5 to 74.6 ps on the tree alone with leads of 85 ps in the flow's view; 58.8 to 117.4 ps after the clock-tree stage of the flow of e905cd2; 33.0 ps or more on that final database | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
 | hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone; +18.5 ps at SS and +9.9 ps at FF in the flow's view with the flow of e905cd2, after 5,600 hold buffers; +11.0 ps at SS and +9.9 ps at FF with the flow of 667fe73 after 922 hold buffers (functional mode +5.6 ps at FF alone; capture mode -22.3 ps at FF on AXI inputs, left to the ECO's test round) | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/22_current_flow_to_clock_tree.rst`; `runs/23_scan_order_and_bypass.rst` |
 | timing after global routing and repair | setup 0, hold 0 | setup -41.3 ps at SS, hold +9.7 ps at SS and +9.1 ps at FF (flow's view); hold -20.0 ps at FF in a session of FF alone | `runs/10_global_route.rst`, flow of commit d87581c |
 | timing after global routing and repair, RTL of d6d8c45 | setup 0, hold 0 | setup -300.6 ps at SS (flow's view; -84.7 ps with SS alone and placement parasitics), on a clk_core to clk_cfg path that holds the clock-tree stage's 11 hold buffers; hold +11.9 ps at SS and +9.1 ps at FF | `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0 |
 | timing after global routing and repair, RTL of 99f46d9 | setup 0, hold 0 | setup +8.3 ps at SS, hold +17.3 ps at SS and +9.7 ps at FF (flow's view); on the extracted two-pass route, setup -46.5 ps at SS and hold -13.9 ps at FF before the ECO | `runs/23_scan_order_and_bypass.rst`, flow of 667fe73 |
 | global-route overflow | 0 | 0 | `runs/10_global_route.rst`; `runs/21_rebuild_to_detailed_route.rst`; `runs/23_scan_order_and_bypass.rst` |
 | detailed-route violations | 0 | 34,736 markers after two passes (the database signed off); 16,445 after seven passes of a full run that was stopped; 28,874 after two passes on the RTL of d6d8c45; 27,642 after two passes on the RTL of 99f46d9 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/12_detailed_route_passes.rst`; `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0; `runs/23_scan_order_and_bypass.rst`, flow of 667fe73 |
-| routing rule check | no violation, open or short | 42,969 violations, 9,334 shorts, no open | sign-off run of `runs/15_complete_signoff.rst`, database of commit 55e7d6d |
-| setup slack, every mode and corner | 0 | -99.8 ps (func, SS), 712 endpoints | sign-off run of `runs/15_complete_signoff.rst`, database of commit 55e7d6d |
-| hold slack, every mode and corner | 0 | -43.8 ps (shift and capture, FF), 219 endpoints; -6.1 ps in func at FF | sign-off run of `runs/15_complete_signoff.rst`, database of commit 55e7d6d |
-| signal slew | 160 ps | 485 ps worst (clock divider's select), 252 pins over at SS | same |
-| port registers' clock against their mean | 50 ps | 290 ps at SS, the clock divider's flop | same |
-| static IR drop | 3% per rail | within, VDD and VSS | same |
+| routing rule check | no violation, open or short | 37,615 violations, 5,907 shorts, no open (42,969 and 9,334 on 55e7d6d) | sign-off of `runs/25_eco_route_and_signoff.rst`, 99f46d9 with the flow of 667fe73, no ECO; `runs/15_complete_signoff.rst` |
+| DRC deck | nothing beyond a stock block's | 16 of 19 rules fail, 3,215 markers in the east block | same |
+| LVS | every pin on its net | 2,135 shorts, no open | same |
+| setup slack, every mode and corner | 0 | -46.5 ps (func, SS), 220 endpoints; -99.8 ps on 55e7d6d | same |
+| hold slack, every mode and corner | 0 | -43.9 ps at SS, -15.8 ps at FF in shift and capture (AXI inputs); -7.0 ps in func at FF; removal -8.0 ps at FF (`rst_core_n`) | same |
+| signal slew | 160 ps | 349.6 ps worst (a repair buffer's input), 262 pins over at SS; 485 ps on 55e7d6d | same |
+| port registers' clock against their mean | 50 ps | passes (290 ps on 55e7d6d, the clock divider's flop) | same |
+| static IR drop | 3% per rail | within, VDD and VSS | `runs/15_complete_signoff.rst`, 55e7d6d; not measured on 667fe73 (workload failed) |
 | power at 1.0 GHz, bench workload | none set | 129.7 mW | same |
 
 Closed:
@@ -138,17 +149,27 @@ Closed:
 * A complete sign-off run with `--record` on the routed database of
   commit 55e7d6d (`runs/15_complete_signoff.rst`), every check with a
   verdict and every miss in `signoff/pending`.
-* On the final netlist: the gate-level bench passes from every start, it
-  is proved equal to the synthesized netlist, crossings pass, and the
-  eight scan chains shift.
+* On the final netlist of 55e7d6d: the gate-level bench passes from every
+  start, it is proved equal to the synthesized netlist, crossings pass, and
+  the eight scan chains shift.
+* Sign-off of the route of 99f46d9 with the flow of 667fe73, without the
+  ECO, every check in split runs (`runs/25_eco_route_and_signoff.rst`),
+  every miss in `signoff/pending`; clocks, sdc, constrained, exceptions,
+  crossings, structure, placement and macros pass.
 
 Open:
 
 * Mutants: 24 of 30 caught on the RTL of d6d8c45 and again on that of
   99f46d9, with the same six survivors, 26 needed
-  (`signoff/pending`); the six left are argued unobservable in
-  `runs/03_mutants.rst` (one is logically equivalent) but not proved by the
-  tool.
+  (`signoff/pending`). A side-by-side simulation of each survivor against
+  the design found no output that differs in any cycle, over the bench's
+  runs and 30 random seeds (`runs/25_eco_route_and_signoff.rst`); the tool
+  did not prove them. Control survivor 100 returns `smp_ready` a cycle
+  late, which the interface does not time, and no bench run powers up in
+  test mode with a single reset edge.
+* The scan-order fix and the bypass supplies (c35b92d) have no final
+  netlist yet: equiv, rtl, gate-level bench, grid, power and IR drop stay
+  pending on the route of 667fe73.
 * The loader's bit count fix (d6d8c45) and the phase port register
   (8154bf0) have passed the bench and coverage on RTL, and a layout with
   them has been routed in two passes (`runs/21_rebuild_to_detailed_route.rst`),
@@ -249,8 +270,11 @@ Open:
   round started from -46.5 ps of setup and -13.9 ps of hold, repaired both
   in the flow's view with 1,956 cells, and its incremental global route of
   11,233 nets then ran for 1 h 55 min without finishing and was stopped
-  (`runs/23_scan_order_and_bypass.rst`). The incremental route needs
-  another way.
+  (`runs/23_scan_order_and_bypass.rst`). A plain global route of those
+  nets takes 29 s; the detailed router then routes the whole block again,
+  and stopped twice in its second pass with DRT-1231 on a pin that the
+  ECO had not touched. The stage now removes every signal wire before
+  routing, which has not yet been judged (`runs/25_eco_route_and_signoff.rst`).
 
 ## Use
 
@@ -269,7 +293,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the
 | `make pnr` | floorplan, scan swap, placement, scan stitch, resize |
 | `make timing` | timing and area report of the placed design |
 | `make cts`, `make groute`, `make route`, `make final` | clock tree with the scan chains reordered by clock net (`build/pnr/scan_chains_cts.txt`) and its repair, global routing with repair and antennas, detailed routing (`DROUTE_END_ITER=N` stops it, and the ECO's routing, after N+1 passes), fill with the final netlist, DEF and GDS |
-| `make eco` | post-route repair of slew, setup and hold on extracted parasitics, then a hold round under the capture SDC for the test modes, each with incremental routing of the changed nets; `final` reads its database |
+| `make eco` | post-route repair of slew, setup and hold on extracted parasitics, then a hold round under the capture SDC for the test modes, each with a global route of the changed nets and detailed routing again; `final` reads its database |
 | `make clock` | insertion delay, skew, SRAM lead and clock transition of the tree at SS and FF |
 | `make views` | hand-off views of the final database: Liberty model and SPEF for SS, FF and TT (one session each), abstract LEF, pin order, SDC, GDS and netlists, then `scripts/check_views.py` |
 | `make signoff` | rebuild to GDS, our own checks (floorplan and scan, scan shift, four-state reset, clock report, utilization, SLVT share and rev B exposure), then `signoff run signoff/pincer_fft.toml --record` |
