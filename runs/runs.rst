@@ -351,3 +351,13 @@ The mutant runs are in ``03_mutants.rst``.
      - 46,877 after one pass (69,854 in the router's count)
      - 51,531 (with macros)
      - ``24_placement_density.rst``
+   * - sign-off of the two-pass route of 667fe73 without the ECO (split runs)
+     - 99f46d9 (flow of 667fe73)
+     - final database and GDS, every sign-off check
+     - -46.5 (sign-off, func at SS)
+     - -2.3
+     - -7.0 (func, FF); -43.9 (shift and capture, SS)
+     - 0
+     - 37,615 rule violations, 5,907 shorts; 3,215 deck markers
+     - 24,205 (cells in the final database)
+     - ``25_eco_route_and_signoff.rst``
