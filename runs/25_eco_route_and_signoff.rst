@@ -177,13 +177,56 @@ through buffers to the chain's last flop, and moves the pin it reaches onto
 the new last flop. Resize had put a repair buffer there that fed the
 functional loads as well, so the loads moved with it. The walk now stops at
 the first net with other loads, and moves only the pin that leads to the
-port (c35b92d). On the rebuild the reorder moved 6 scan outputs and removed
-1,275 idle buffers. The scan shift check passed on the faulty netlist,
+port (c35b92d). The scan shift check passed on the faulty netlist,
 because every chain was whole.
 
 The grid check's eight pins are the four bypass buffers that the tree stage
 makes: they are held against repair, and ``global_connect`` skips held cells
 (``ODB-0383``). The tree stage now ties their supply pins as it makes them.
+
+Rebuild from the clock tree
+---------------------------
+
+``make route DROUTE_END_ITER=1 NUM_THREADS=8`` with the flow of c35b92d,
+from the resize database of the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - flow of 667fe73
+     - flow of c35b92d
+   * - tree: reorder
+     - 6 scan outputs moved, 1,275 idle buffers removed
+     - the same counts
+   * - tree: hold buffers; setup and hold after repair (flow's view)
+     - 922; +8.7, +11.0 (SS), +9.9 (FF)
+     - 923; +8.7, +11.0 (SS), +9.9 (FF)
+   * - global route: overflow; setup and hold after repair
+     - 0; +8.3, +17.3 (SS), +9.7 (FF)
+     - 0; -4.3, +15.8 (SS), +6.8 (FF)
+   * - router's first pass
+     - 79,467
+     - 80,903
+   * - markers after two passes
+     - 27,642
+     - 28,027
+
+Sign-off's equiv, rtl and gatesim checks on the global-routed database of
+this build (its netlist written from the database) find no differing
+register, and every bench run passes from every start on it; rtl rests 29
+of 58,933 compare points on 20,000 random cycles. Each check's only failure
+says that nothing fails under its pending row. The route then ended with
+28,027 markers after two passes (33,321 in the router's count).
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7 items passed, 62 s
+           fail pending/*: nothing fails under the pending row pincer_fft:equiv: remove the row
+   FAIL  gatesim      24 of 25 items passed, 1051 s
+           fail pending/*: nothing fails under the pending row pincer_fft:gatesim: remove the row
+   FAIL  rtl          7 of 8 items passed, 1300 s
+           fail pending/*: nothing fails under the pending row pincer_fft:rtl: remove the row
 
 Mutant survivors
 ----------------
