@@ -228,6 +228,13 @@ says that nothing fails under its pending row. The route then ended with
    FAIL  rtl          7 of 8 items passed, 1300 s
            fail pending/*: nothing fails under the pending row pincer_fft:rtl: remove the row
 
+.. image:: images/route_c35b92d.png
+   :alt: routed layout of 99f46d9 with the flow of c35b92d after two router passes, one colour per unit, router markers in red
+
+The markers lie along the middle band between the bank rows and over the
+east block of multipliers, butterfly adders and equalizer, as on the build
+of 667fe73.
+
 Mutant survivors
 ----------------
 

@@ -9,7 +9,7 @@ refreshes the channel's estimate grid from the scattered pilots, and sends
 every data cell equalized, with its channel state. It is one flat block on
 ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![routed layout of the RTL of 99f46d9 with the flow of 667fe73 after two router passes, one colour per unit, router markers in red](runs/images/route_667fe73.png)
+![routed layout of the RTL of 99f46d9 with the flow of c35b92d after two router passes, one colour per unit, router markers in red](runs/images/route_c35b92d.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the unit interfaces in `doc/units.rst`, the review
