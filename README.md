@@ -83,11 +83,14 @@ from a fault of the tree stage's scan reorder, which had moved a repair
 buffer with its functional loads onto a chain's new last flop (21
 registers); c35b92d fixes it and ties the bypass buffers' supplies, which
 the grid check found loose. The build was restarted from the clock tree
-with that flow. The ECO's incremental global route is replaced by a plain
+with that flow: global route without overflow and -4.3 ps of setup after
+repair, two router passes with 28,027 markers (picture above), and equiv,
+rtl and the gate-level bench pass on its global-routed database. The ECO's
+incremental global route is replaced by a plain
 global route of the touched nets (29 s); its detailed routing has not yet
 finished on a routed database. The figures of the status table and the
 open list below come from the commits they name; the last commit whose
-figures this README carries is 1561906.
+figures this README carries is 961b424.
 Each figure below names the run and commit that gave it; `runs/runs.rst`
 lists every run.
 
