@@ -10,6 +10,6 @@ pincer_fft,max_delays_ns,1
 pincer_fft,period_ns,1
 pincer_fft,power_mw,129.704
 pincer_fft,setup_slack_ns,-0.046528
-pincer_fft,synth_cells,146028
+pincer_fft,synth_cells,145968
 pincer_fft,timed_endpoints,119435
 pincer_fft,wire_length_um,2.2812e+06

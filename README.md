@@ -88,9 +88,18 @@ repair, two router passes with 28,027 markers (picture above), and equiv,
 rtl and the gate-level bench pass on its global-routed database. The ECO's
 incremental global route is replaced by a plain
 global route of the touched nets (29 s); its detailed routing has not yet
-finished on a routed database. The figures of the status table and the
-open list below come from the commits they name; the last commit whose
-figures this README carries is 961b424.
+finished on a routed database. The whole build was then made again from
+the committed files on a new machine into an empty `build/`
+(`runs/26_clean_rebuild_with_eco.rst`): every stage repeated the earlier
+figures at 8 threads, and the ECO's functional round ran to the end
+(24,105 markers after two passes, setup -64.4 ps at SS against -63.8 ps
+before it, hold met at SS and -7.4 ps at FF). Its repair judged new and
+split nets with no wire (EST-0027: the ECO reads the routed SPEF alone), so
+its +0.03 ps of setup did not survive the new routes. The test round, the
+final database and its sign-off were running when this was written. The
+figures of the status table and the open list below come from the commits
+they name; the last commit whose figures this README carries is 961b424,
+with those of the ECO's functional round from the tree of 6766c74.
 Each figure below names the run and commit that gave it; `runs/runs.rst`
 lists every run.
 
