@@ -92,10 +92,19 @@ kind:
 
 The ECO reads the routed SPEF and nothing else, so every net that
 repair_design and repair_timing create or split has no parasitics but the
-wire-load model, which has no wire on this platform: a long net cut by a
-buffer looks free. The next ECO sets the placement estimate first (so
-that changed nets get an estimate) and reads the SPEF over it for the nets
-that keep their wires. That change has not been run.
+wire-load model, which has no wire on this platform. A probe (a copy of the
+stage's script up to its placement check, with ``estimate_parasitics
+-placement`` ahead of the SPEF, 4 threads, on the same routed database)
+gave the changed nets placement estimates and no EST-0027, and its repair
+still reached setup 0.0 ps and hold +10.0 ps at SS and FF in its own view
+(1,532 slew buffers, 347 cells resized and 11 buffers for setup, 322 hold
+buffers). So the missing wires were not what held the repair back in its
+view, and the probe does not show whether its edits would survive new
+routes; it was not routed. What is known is that the detailed routes lose
+about 60 ps against the global route's estimate in the route stage
+(-4.3 ps to -63.8 ps) and again after the ECO (its +0.03 ps to -64.4 ps),
+while the router leaves some 25,000 markers after two passes; the paths
+that sign-off names below show where.
 
 The ECO's test round
 --------------------
@@ -134,6 +143,7 @@ They wait for the final database.
 Not run or not judged
 ---------------------
 
-- The ECO with placement estimates under the SPEF (above).
+- A routed ECO with placement estimates under the SPEF (the probe above
+  stopped before routing).
 - Detailed routing beyond two passes in the route stage and in each ECO
   round.

@@ -93,9 +93,10 @@ the committed files on a new machine into an empty `build/`
 (`runs/26_clean_rebuild_with_eco.rst`): every stage repeated the earlier
 figures at 8 threads, and the ECO's functional round ran to the end
 (24,105 markers after two passes, setup -64.4 ps at SS against -63.8 ps
-before it, hold met at SS and -7.4 ps at FF). Its repair judged new and
-split nets with no wire (EST-0027: the ECO reads the routed SPEF alone), so
-its +0.03 ps of setup did not survive the new routes. The test round, the
+before it, hold met at SS and -7.4 ps at FF). Its repair reached
++0.03 ps of setup in its own view, which did not survive the new routes;
+the detailed routes lose about 60 ps against the global route's estimate
+in the route stage as well. The test round, the
 final database and its sign-off were running when this was written. The
 figures of the status table and the open list below come from the commits
 they name; the last commit whose figures this README carries is 961b424,
