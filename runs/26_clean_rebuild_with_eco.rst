@@ -12,7 +12,7 @@ What was run
 ------------
 
 - ``make final DROUTE_END_ITER=1 NUM_THREADS=8`` from an empty build
-  directory, started at 11:24.
+  directory, from 11:24 to 15:46.
 - ``signoff run signoff/pincer_fft.toml --only X -j 4 --out
   build/signoff/G --record`` in four groups: function (lock, design, size,
   bench, coverage, mutants; while the ECO ran), then, side by side on the
@@ -109,8 +109,7 @@ that sign-off names below show where.
 The ECO's test round
 --------------------
 
-The test round was in its detailed routing when this part of the record
-was written:
+The test round reads the capture SDC with ``scan_en`` free:
 
 .. code-block:: text
 
@@ -120,7 +119,14 @@ was written:
    [INFO RSZ-0046] Found 161 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 190 hold buffers.
    eco: 197 cells added, 572 nets to route again
+   [INFO DRT-0199]   Number of violations = 78742.
+   [INFO DRT-0199]   Number of violations = 26069.
+   eco: 24076 DRC markers after detailed routing
+   eco (test): after
+   ss: setup WNS 2933.0 ps, TNS 0.0 ps; hold WNS 8.6 ps, TNS 0.0 ps
+   ff: setup WNS 4231.8 ps, TNS 0.0 ps; hold WNS 9.4 ps, TNS 0.0 ps
 
+The final stage (fill, netlists, DEF, GDS) ended at 15:46.
 
 Sign-off of the final database
 ------------------------------
@@ -133,12 +139,119 @@ The function group, on the RTL and benches (while the ECO ran):
    OPEN  mutants      24 of 30 caught (85% needed), the same six survivors
    figures: bench_symbol_cycles=18736 synth_cells=1.4597e+05
 
-The other groups wait for the final database.
+The logic group on the final database (the bench ran again, so that goals
+has its figure):
+
+.. code-block:: text
+
+   PASS  bench (15 of 15), structure, placement, macros, goals
+   FAIL  equiv, rtl, gatesim, grid, power, ir: each only because nothing
+         fails under its pending row any more
+   N/A   frozen, rebuilt, levels, faults
+   figures: bench_symbol_cycles=18736 die_area_um2=98549 core_area_um2=95801
+            cell_area_um2=24395 power_mw=129.35
+
+So the final netlist is proved equal to the synthesized one (scan held
+off), the rtl check finds no differing register (29 of 58,933 compare
+points rest on 20,000 random cycles, as on the global-routed database), and
+every run of the gate-level bench passes from every start; the scan-order
+fix of c35b92d and the bypass buffers' supplies hold on a final database.
+Power on the bench workload at TT is 129.4 mW (79.4 mW of it the SRAMs'
+Liberty figures, 17.8 mW the clock network), and the static IR drop with
+ideal supplies on the M9 pins is 0.77% on VDD (5.4 mV at ``sram_clock_3``)
+and 0.85% on VSS (5.97 mV at ``sram_clock_2``), against 3%. Those six
+pending rows are removed.
+
+LVS traced 1,819 shorts (2,135 on the route of 667fe73 without the ECO)
+and no open.
+
+The timing and layout groups:
+
+.. code-block:: text
+
+   PASS  crossings, parasitics, corners, exceptions, constrained,
+         clocks (18 of 18), sdc (32 of 32)
+   OPEN  slack        68 of 69 items passed
+     fail setup/func/SS: -0.068683 ns (at least 0), u_pilot_extract.sym_phase[0]_reg/QN
+          to u_pilot_extract.u_equalizer.grid_wdata[0][226]_reg/D; 360 of 39652 endpoints
+          miss, by 5.166 ns in all
+   OPEN  electrical   10 of 19 items passed
+     fail slew/func/SS: 247 pins over; worst _202589_/B 0.2512 ns (at most 0.16)
+     fail slew/func/TT: 12 pins over; slew/func/FF: 3 pins over (the same in shift and capture)
+   OPEN  routing      4 of 39 items passed; 0 of 193906 signal nets open
+   OPEN  drc          3 of 17 items passed
+   OPEN  lvs          6 of 7 items passed (1819 shorts)
+   N/A   antenna      the kit has no antenna rules
+   figures: period_ns=1 setup_slack_ns=-0.068683 hold_slack_ns=0.008709
+            timed_endpoints=1.1944e+05 exceptions=8 wire_length_um=2.3012e+06
+
+Every hold and removal item passes in every mode and corner (worst hold
++8.7 ps): the test
+round took shift and capture hold from -43.9 ps at SS and the removal miss
+of ``rst_core_n`` to met, and func hold at FF from -7.0 ps to met. Setup is
+the one slack miss, -68.7 ps against -46.5 ps without the ECO, on more
+endpoints (360 against 220). The worst path runs from the pilot
+extractor's ``sym_phase[0]`` to the equalizer's grid write data: after
+the flop and three cells it crosses about 480 ps of buffered wire, eleven
+repair buffers in series (``wire7103`` to ``wire7094``, one of them,
+``wire41940``, driving 22.7 fF at 154 ps of slew), and the launch clock,
+through ``u_gate_pilot`` and seven levels of ``clk_pilot``, arrives at
+510.8 ps, 55 ps after the capture clock through ``u_gate_eq`` (456.3 ps).
+So this path loses to the distance between the two units' registers and to
+the skew between two gated branches, which the tree stage balances only
+coarsely (``signoff help closing``, clock gates, trunks and fences).
+
+The routing check counts 25,406 rule violations (end-of-line keep-out
+11,999, shorts 4,553, metal spacing 4,207, end-of-line spacing 2,825, cut
+spacing 1,677, cut shorts 145) and 4,340 shorts between nets, against
+37,615 and 5,907 on the route of 667fe73; the deck finds 2,599 markers in
+14 rules (M4.S.2 829, M4.AUX.3 619, M4.S.1 576, V4.S.1-2-3 191, M5.S.2
+172), at x 286 to 300 um, y 127 to 138 um, against 3,215 in 16 rules.
+
 
 The project's own checks
 ------------------------
 
-They wait for the final database.
+With the Makefile's commands for ``make signoff``, on ``6_final.odb``:
+
+.. code-block:: text
+
+   check_floorplan: pass (8 scan chains of 2,333 to 2,334 flops)
+   scan_shift: PASS, 8 chains
+   reset_xcheck: PASS, 17 checks
+   check_final: utilization 53.2% of the core with macros (24,376 um2 of
+                cells, 26,605 um2 of macros), floorplan target 46% MISS;
+                SLVT share 9.9% pass
+   clock_report, corner ss, parasitics extracted
+     clk_core: 18235 registers, insertion 479.4 to 621.7 ps (max 350) MISS
+     clk_core: skew 142.3 ps (max 80) MISS
+     clk_cfg: 441 registers, insertion 588.9 to 593.6 ps (max 420) MISS
+     clock transition 127.7 ps at wire35379/A (max 80) MISS
+   clock_report, corner ff, parasitics extracted
+     clk_core: insertion 333.5 to 439.5 ps MISS, skew 106.0 ps MISS
+     clk_cfg: insertion 364.1 to 368.2 ps pass
+     clock transition 118.2 ps at wire35379/A MISS
+     every SRAM leads its launching registers by 34.4 ps or more (min 30)
+
+The clock transition and skew are worse than on the route of 667fe73
+without the ECO (90.8 ps and 133.0 ps at SS). The worst transition is at the
+input of ``wire35379``, a repair buffer fed by ``clknet_4_11__leaf_clk_loader``;
+it is already in the routed database before the ECO, which holds 11 such
+``wire`` buffers on clock nets, as the final one does. Which earlier repair
+placed them, and why the skew grew, was not traced.
+
+Rev B exposure at the end of this flow, against a budget of 1,500 added
+cells: no endpoint with hold slack under 5 ps at SS and 2 at FF (197 at FF
+without the ECO), 562 nets over 120 ps of transition at SS and 38 at FF
+(1,681 and 50 without the ECO).
+
+.. image:: images/final_1561906.png
+   :alt: final layout of 99f46d9 with the flow of 1561906, one colour per unit, the ECO's router markers in red
+
+The 24,076 markers of the test round's router lie along the middle band
+between the bank rows and over the east block of multipliers and butterfly
+adders, as before the ECO.
+
 
 Not run or not judged
 ---------------------

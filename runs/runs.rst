@@ -361,3 +361,13 @@ The mutant runs are in ``03_mutants.rst``.
      - 37,615 rule violations, 5,907 shorts; 3,215 deck markers
      - 24,205 (cells in the final database)
      - ``25_eco_route_and_signoff.rst``
+   * - clean rebuild with the ECO on a new machine, sign-off of its final database (split runs)
+     - 99f46d9 (flow of 1561906, tree of 6766c74)
+     - final database and GDS, every sign-off check
+     - -68.7 (sign-off, func at SS)
+     - -5.2
+     - +8.7 (every mode and corner)
+     - 0
+     - 25,406 rule violations, 4,340 shorts; 2,599 deck markers
+     - 24,395 (cells in the final database)
+     - ``26_clean_rebuild_with_eco.rst``

@@ -9,7 +9,7 @@ refreshes the channel's estimate grid from the scattered pilots, and sends
 every data cell equalized, with its channel state. It is one flat block on
 ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![routed layout of the RTL of 99f46d9 with the flow of c35b92d after two router passes, one colour per unit, router markers in red](runs/images/route_c35b92d.png)
+![final layout of the RTL of 99f46d9 with the flow of 1561906 after the ECO, one colour per unit, router markers in red](runs/images/final_1561906.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the unit interfaces in `doc/units.rst`, the review
@@ -96,11 +96,19 @@ figures at 8 threads, and the ECO's functional round ran to the end
 before it, hold met at SS and -7.4 ps at FF). Its repair reached
 +0.03 ps of setup in its own view, which did not survive the new routes;
 the detailed routes lose about 60 ps against the global route's estimate
-in the route stage as well. The test round, the
-final database and its sign-off were running when this was written. The
-figures of the status table and the open list below come from the commits
-they name; the last commit whose figures this README carries is 961b424,
-with those of the ECO's functional round from the tree of 6766c74.
+in the route stage as well. The test round then
+repaired test-mode hold, and the final database of that build went through
+every check of sign-off in split runs with `--record`: equiv, rtl, the
+gate-level bench, grid, power (129.4 mW) and IR drop (0.85%) now pass on a
+final netlist, as do clocks, sdc, constrained, exceptions, crossings,
+corners, parasitics, structure, placement and macros; every hold and
+removal item passes (worst +8.7 ps); setup misses by 68.7 ps at SS (360
+endpoints), slew by 91 ps on 247 pins at SS, and routing (25,406
+violations, 4,340 shorts), drc (2,599 markers) and lvs (1,819 shorts) stay
+open on the unfinished route; mutants stay at 24 of 30. The figures of the
+status table and the open list below come from the commits they name; the
+last commit whose figures this README carries is 6766c74 (its build and
+sign-off are in `runs/26_clean_rebuild_with_eco.rst`).
 Each figure below names the run and commit that gave it; `runs/runs.rst`
 lists every run.
 
@@ -130,15 +138,15 @@ lists every run.
 | timing after global routing and repair, RTL of 99f46d9 | setup 0, hold 0 | setup +8.3 ps at SS, hold +17.3 ps at SS and +9.7 ps at FF (flow's view); on the extracted two-pass route, setup -46.5 ps at SS and hold -13.9 ps at FF before the ECO | `runs/23_scan_order_and_bypass.rst`, flow of 667fe73 |
 | global-route overflow | 0 | 0 | `runs/10_global_route.rst`; `runs/21_rebuild_to_detailed_route.rst`; `runs/23_scan_order_and_bypass.rst` |
 | detailed-route violations | 0 | 34,736 markers after two passes (the database signed off); 16,445 after seven passes of a full run that was stopped; 28,874 after two passes on the RTL of d6d8c45; 27,642 after two passes on the RTL of 99f46d9 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/12_detailed_route_passes.rst`; `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0; `runs/23_scan_order_and_bypass.rst`, flow of 667fe73 |
-| routing rule check | no violation, open or short | 37,615 violations, 5,907 shorts, no open (42,969 and 9,334 on 55e7d6d) | sign-off of `runs/25_eco_route_and_signoff.rst`, 99f46d9 with the flow of 667fe73, no ECO; `runs/15_complete_signoff.rst` |
-| DRC deck | nothing beyond a stock block's | 16 of 19 rules fail, 3,215 markers in the east block | same |
-| LVS | every pin on its net | 2,135 shorts, no open | same |
-| setup slack, every mode and corner | 0 | -46.5 ps (func, SS), 220 endpoints; -99.8 ps on 55e7d6d | same |
-| hold slack, every mode and corner | 0 | -43.9 ps at SS, -15.8 ps at FF in shift and capture (AXI inputs); -7.0 ps in func at FF; removal -8.0 ps at FF (`rst_core_n`) | same |
-| signal slew | 160 ps | 349.6 ps worst (a repair buffer's input), 262 pins over at SS; 485 ps on 55e7d6d | same |
+| routing rule check | no violation, open or short | 25,406 violations, 4,340 shorts, no open, with the ECO (37,615 and 5,907 without it on the flow of 667fe73; 42,969 and 9,334 on 55e7d6d) | sign-off of `runs/26_clean_rebuild_with_eco.rst`, 99f46d9 with the flow of 1561906, tree of 6766c74; `runs/25_eco_route_and_signoff.rst`; `runs/15_complete_signoff.rst` |
+| DRC deck | nothing beyond a stock block's | 14 of 17 rules fail, 2,599 markers in the east block (16 rules, 3,215 markers without the ECO) | same |
+| LVS | every pin on its net | 1,819 shorts, no open (2,135 without the ECO) | same |
+| setup slack, every mode and corner | 0 | -68.7 ps (func, SS), 360 endpoints, with the ECO; -46.5 ps and 220 endpoints without it; -99.8 ps on 55e7d6d | same |
+| hold slack, every mode and corner | 0 | +8.7 ps, every hold and removal item passes, with the ECO; without it -43.9 ps at SS and -15.8 ps at FF in shift and capture, -7.0 ps in func at FF, removal -8.0 ps | same |
+| signal slew | 160 ps | 251.2 ps worst (`_202589_/B`), 247 pins over at SS, with the ECO; 349.6 ps and 262 pins without it; 485 ps on 55e7d6d | same |
 | port registers' clock against their mean | 50 ps | passes (290 ps on 55e7d6d, the clock divider's flop) | same |
-| static IR drop | 3% per rail | within, VDD and VSS | `runs/15_complete_signoff.rst`, 55e7d6d; not measured on 667fe73 (workload failed) |
-| power at 1.0 GHz, bench workload | none set | 129.7 mW | same |
+| static IR drop | 3% per rail | 0.77% VDD, 0.85% VSS (ideal supplies on the M9 pins) | `runs/26_clean_rebuild_with_eco.rst`, tree of 6766c74; within on 55e7d6d (`runs/15_complete_signoff.rst`) |
+| power at 1.0 GHz, bench workload | none set | 129.4 mW at TT (79.4 mW of it the SRAMs' Liberty figures) | `runs/26_clean_rebuild_with_eco.rst`, tree of 6766c74; 129.7 mW on 55e7d6d |
 
 Closed:
 
@@ -180,9 +188,10 @@ Open:
   did not prove them. Control survivor 100 returns `smp_ready` a cycle
   late, which the interface does not time, and no bench run powers up in
   test mode with a single reset edge.
-* The scan-order fix and the bypass supplies (c35b92d) have no final
-  netlist yet: equiv, rtl, gate-level bench, grid, power and IR drop stay
-  pending on the route of 667fe73.
+* The scan-order fix and the bypass supplies (c35b92d) hold on the final
+  database of 6766c74: equiv, rtl, gate-level bench, grid, power and IR
+  drop pass there, and their pending rows are removed
+  (`runs/26_clean_rebuild_with_eco.rst`).
 * The loader's bit count fix (d6d8c45) and the phase port register
   (8154bf0) have passed the bench and coverage on RTL, and a layout with
   them has been routed in two passes (`runs/21_rebuild_to_detailed_route.rst`),
@@ -271,23 +280,17 @@ Open:
   leaves 83 differing registers, all behind four bits of `rd_en` and
   `write_en` that have no reset and are always loaded with 1, so that
   synthesis ties them to 1 (`runs/19_register_names_kept.rst`).
-* The ECO stage has not yet finished on a routed database. On the two-pass
-  route of `runs/21_rebuild_to_detailed_route.rst` its functional repair
-  took setup at SS from -410.3 to -190.0 ps and hold to +10.0 ps in the
-  flow's view, and then stopped in legalization (DPL-0036, 24 repair
-  buffers beside the west end of the middle band); it now legalizes within
-  60 um (e9461b0). Run again, it legalized every cell and was stopped by
-  hand in the incremental global route of its 33,782 changed nets. The
-  setup left is on the exchange's write registers behind `port_sel`. On
-  the two-pass route of the RTL of 99f46d9 (flow of 667fe73) the functional
-  round started from -46.5 ps of setup and -13.9 ps of hold, repaired both
-  in the flow's view with 1,956 cells, and its incremental global route of
-  11,233 nets then ran for 1 h 55 min without finishing and was stopped
-  (`runs/23_scan_order_and_bypass.rst`). A plain global route of those
-  nets takes 29 s; the detailed router then routes the whole block again,
-  and stopped twice in its second pass with DRT-1231 on a pin that the
-  ECO had not touched. The stage now removes every signal wire before
-  routing, which has not yet been judged (`runs/25_eco_route_and_signoff.rst`).
+* The ECO stage reaches a final database (`runs/26_clean_rebuild_with_eco.rst`)
+  and closes hold in every mode, but not setup: its functional round
+  repaired setup to +0.03 ps in its own view and the new routes gave
+  -64.4 ps, since the detailed router routes the whole block again from
+  guides and lands about 60 ps below the global route's estimate, as the
+  route stage does. Sign-off's worst path (-68.7 ps) crosses about 480 ps
+  of buffered wire from the pilot extractor to the equalizer and has 55 ps
+  of skew against it between the two units' gated clock branches. The ECO
+  reads only the routed SPEF, so the nets that it creates have no wire in
+  its view (EST-0027); a probe with placement estimates under the SPEF
+  repaired to 0.0 ps as well, but has not been routed.
 
 ## Use
 
