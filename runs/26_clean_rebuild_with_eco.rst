@@ -13,8 +13,8 @@ What was run
 
 - ``make final DROUTE_END_ITER=1 NUM_THREADS=8`` from an empty build
   directory, from 11:24 to 15:46.
-- ``signoff run signoff/pincer_fft.toml --only X -j 4 --out
-  build/signoff/G --record`` in four groups: function (lock, design, size,
+- ``signoff run signoff/pincer_fft.toml --only X -j N --out
+  build/signoff/G --record`` in four groups (-j 6 for timing, -j 4 for the others): function (lock, design, size,
   bench, coverage, mutants; while the ECO ran), then, side by side on the
   final database, layout (routing, antenna, drc, lvs), timing (slack,
   clocks, electrical, corners, parasitics, sdc, constrained, exceptions,

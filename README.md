@@ -127,11 +127,11 @@ lists every run.
 | four-state reset | no unknown control output | 17 of 17 checks | `scripts/reset_xcheck.py`, commit ef498d6 |
 | gate-level bench | all runs pass from every start | 12 of 12 on the synthesized and on the final netlist (24 of 24 items); on the synthesized netlist of d6d8c45, 2 of 24 items with the bench of 353c7fc and 24 of 24 with the bench of 351f4cc; on 99f46d9 with the flow of 667fe73, 12 of 24 (every run fails on the final netlist, from the scan-order fault); 24 of 24 on the global-routed database of the flow of c35b92d | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d; `signoff run --only gatesim` on an unplaced database of the synthesis of ba03af0, whose final items repeat the synthesized netlist; `runs/25_eco_route_and_signoff.rst` |
 | final netlist equal to synthesized | proved | proved (scan held off); 21 of 18,680 registers differ on 99f46d9 with the flow of 667fe73 (scan-order fault); none on the global-routed database of the flow of c35b92d | sign-off run of `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/25_eco_route_and_signoff.rst` |
-| clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF (clk_cfg's registers counted in); 457.1 to 568.1 ps at SS and 309.5 to 396.8 ps at FF on the tree alone; 462.1 to 556.6 ps at SS and 316.3 to 387.4 ps at FF on the tree alone of ef3304d; 471.0 to 604.0 ps at SS and 326.9 to 423.7 ps at FF on the final database of 99f46d9 with the flow of 667fe73, no ECO | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/25_eco_route_and_signoff.rst` |
-| clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF; on the tree alone with the divider's mux held, 573 to 579 ps at SS and 347 to 351 ps at FF; after the clock-tree stage of the flow of e905cd2, 563.8 to 573.8 ps at SS and 339.8 to 346.1 ps at FF; 584.5 to 589.3 ps at SS and 360.2 to 364.3 ps at FF on that final database | same; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
-| register skew | 80 ps | 131 ps at SS, 91 ps at FF (clk_cfg's registers counted in clk_core); on the tree alone, 111.0 ps at SS and 87.3 ps at FF; 127.0 ps at SS and 104.5 ps at FF after the clock-tree stage of the flow of e905cd2; 101.0 ps at SS and 84.8 ps at FF on the tree alone with buffers at the SRAM taps (eb0623f), and 94.5 ps at SS and 71.1 ps at FF with clock wires over 90 um buffered as well (ef3304d); 133.0 ps at SS and 96.8 ps at FF on that final database | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
-| clock transition | 80 ps | 163 ps at SS, 166 ps at FF; 136.3 ps on the tree alone; 183.9 ps after the clock-tree stage of the flow of e905cd2; 101.9 ps on the tree alone of ef3304d; 90.8 ps on that final database | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
-| SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs; 47.5 to 74.6 ps on the tree alone with leads of 85 ps in the flow's view; 58.8 to 117.4 ps after the clock-tree stage of the flow of e905cd2; 33.0 ps or more on that final database | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
+| clk_core insertion delay | 350 ps | 472 to 603 ps at SS, 328 to 419 ps at FF (clk_cfg's registers counted in); 457.1 to 568.1 ps at SS and 309.5 to 396.8 ps at FF on the tree alone; 462.1 to 556.6 ps at SS and 316.3 to 387.4 ps at FF on the tree alone of ef3304d; 471.0 to 604.0 ps at SS and 326.9 to 423.7 ps at FF on the final database of 99f46d9 with the flow of 667fe73, no ECO; 479.4 to 621.7 ps at SS and 333.5 to 439.5 ps at FF on the final database of 6766c74 with the ECO | `scripts/clock_report.py` on the routed database, `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/25_eco_route_and_signoff.rst` |
+| clk_cfg insertion delay | 420 ps | 585 to 592 ps at SS, 354 to 360 ps at FF; on the tree alone with the divider's mux held, 573 to 579 ps at SS and 347 to 351 ps at FF; after the clock-tree stage of the flow of e905cd2, 563.8 to 573.8 ps at SS and 339.8 to 346.1 ps at FF; 584.5 to 589.3 ps at SS and 360.2 to 364.3 ps at FF on that final database; 588.9 to 593.6 ps at SS and 364.1 to 368.2 ps at FF on the final database of 6766c74 | same; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
+| register skew | 80 ps | 131 ps at SS, 91 ps at FF (clk_cfg's registers counted in clk_core); on the tree alone, 111.0 ps at SS and 87.3 ps at FF; 127.0 ps at SS and 104.5 ps at FF after the clock-tree stage of the flow of e905cd2; 101.0 ps at SS and 84.8 ps at FF on the tree alone with buffers at the SRAM taps (eb0623f), and 94.5 ps at SS and 71.1 ps at FF with clock wires over 90 um buffered as well (ef3304d); 133.0 ps at SS and 96.8 ps at FF on that final database; 142.3 ps at SS and 106.0 ps at FF on the final database of 6766c74 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
+| clock transition | 80 ps | 163 ps at SS, 166 ps at FF; 136.3 ps on the tree alone; 183.9 ps after the clock-tree stage of the flow of e905cd2; 101.9 ps on the tree alone of ef3304d; 90.8 ps on that final database; 127.7 ps at SS on the final database of 6766c74 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
+| SRAM clock lead at FF | 30 ps | 36 to 90 ps, all 14 SRAMs; 47.5 to 74.6 ps on the tree alone with leads of 85 ps in the flow's view; 58.8 to 117.4 ps after the clock-tree stage of the flow of e905cd2; 33.0 ps or more on that final database; 34.4 ps or more on the final database of 6766c74 | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/20_clock_divider_and_leads.rst`, flow of a7f18a9; `runs/22_current_flow_to_clock_tree.rst`; `runs/25_eco_route_and_signoff.rst` |
 | hold WNS after the tree | 0 | -93 ps at SS (flow's view); -42 ps at FF with FF alone; +18.5 ps at SS and +9.9 ps at FF in the flow's view with the flow of e905cd2, after 5,600 hold buffers; +11.0 ps at SS and +9.9 ps at FF with the flow of 667fe73 after 922 hold buffers (functional mode +5.6 ps at FF alone; capture mode -22.3 ps at FF on AXI inputs, left to the ECO's test round) | `runs/13_first_signoff.rst`, commit 55e7d6d; `runs/22_current_flow_to_clock_tree.rst`; `runs/23_scan_order_and_bypass.rst` |
 | timing after global routing and repair | setup 0, hold 0 | setup -41.3 ps at SS, hold +9.7 ps at SS and +9.1 ps at FF (flow's view); hold -20.0 ps at FF in a session of FF alone | `runs/10_global_route.rst`, flow of commit d87581c |
 | timing after global routing and repair, RTL of d6d8c45 | setup 0, hold 0 | setup -300.6 ps at SS (flow's view; -84.7 ps with SS alone and placement parasitics), on a clk_core to clk_cfg path that holds the clock-tree stage's 11 hold buffers; hold +11.9 ps at SS and +9.1 ps at FF | `runs/21_rebuild_to_detailed_route.rst`, flow of ba03af0 |
