@@ -120,7 +120,7 @@ FINAL_COMMAND := $(call openroad,finish,$(PNR)/6_eco.odb,$(FINAL_ODB)) \
   && $(PYTHON) scripts/stream_gds.py --def $(PNR)/6_final.def --out $(PNR)/6_final.gds 2>&1 | tee $(LOGS)/stream_gds.log
 
 .PHONY: synth floorplan place pnr timing model bench mutants coverage place-check early ci clean FORCE
-.PHONY: cts groute route eco final clock signoff views
+.PHONY: cts groute route eco final clock rc-fit signoff views
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -204,6 +204,17 @@ ci: model bench mutants coverage place-check early
 # on the database after the clock tree
 clock: $(STAMPS)/cts
 	$(PYTHON) scripts/clock_report.py --odb $(PNR)/5_cts.odb --out $(REPORTS)/clock.txt
+
+# WIRE PARASITICS
+# Per-layer capacitance and resistance fitted to the extraction of the routed
+# database, against the figures in flow/route_settings.tcl
+RC := $(REPORTS)/rc
+rc-fit: $(STAMPS)/eco
+	@mkdir -p $(RC)
+	IN=$(PNR)/6_route.odb SPEF=$(PNR)/6_route.spef SDC=$(SDC) OUT=$(RC) REPORTS=$(RC) \
+	  $(OPENROAD) flow/rc_correlation.tcl 2>&1 | tee $(LOGS)/rc_correlation.log
+	openroad -python -exit scripts/rc_fit.py --odb $(PNR)/6_route.odb --spef $(PNR)/6_route.spef \
+	  --caps $(RC)/caps_spef.tsv --out $(RC)/fit.tsv 2>&1 | tee $(LOGS)/rc_fit.log
 
 # SIGN-OFF
 # Our own checks run on the final database first, then signoff records its

@@ -11,6 +11,7 @@ source flow/clock_tree.tcl
 # corner's alone.
 set ::clock_tree_built 1
 load_stage
+use_fitted_rc
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 

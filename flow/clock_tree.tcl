@@ -1,3 +1,15 @@
+# WIRE PARASITICS
+proc use_fitted_rc {} {
+  foreach {layer capacitance resistance} $::fitted_layer_rc {
+    set_layer_rc -layer $layer -capacitance $capacitance -resistance $resistance
+  }
+  foreach {via resistance} $::fitted_via_resistance {
+    set_layer_rc -via $via -resistance $resistance
+  }
+  lassign $::fitted_signal_rc capacitance resistance
+  set_wire_rc -signal -capacitance $capacitance -resistance $resistance
+}
+
 # PLACEMENT HELPERS
 proc move_cell {inst x y} {
   $inst setLocation [to_dbu $x] [to_dbu $y]

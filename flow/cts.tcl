@@ -4,6 +4,7 @@ source flow/route_settings.tcl
 source flow/common.tcl
 source flow/clock_tree.tcl
 load_stage
+use_fitted_rc
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 lassign [core_box] core_left core_bottom core_right core_top

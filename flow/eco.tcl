@@ -12,6 +12,7 @@ source flow/common.tcl
 source flow/clock_tree.tcl
 set ::clock_tree_built 1
 load_stage
+use_fitted_rc
 free_scan_enable
 set reports [reports_dir]
 set block [ord::get_db_block]
@@ -54,6 +55,9 @@ foreach net [$block getNets] {
 if {!$routed} {
   error "eco: the database has no routed wires"
 }
+# Nets that repair creates or splits get placement estimates with the fitted
+# wire figures. Without them they were timed with no wire at all (EST-0027).
+estimate_parasitics -placement
 read_routed_parasitics [stage_env SPEF]
 
 # MODE

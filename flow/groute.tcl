@@ -5,6 +5,7 @@ source flow/common.tcl
 source flow/clock_tree.tcl
 set ::clock_tree_built 1
 load_stage
+use_fitted_rc
 free_scan_enable
 set reports [reports_dir]
 

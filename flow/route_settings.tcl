@@ -2,8 +2,25 @@
 # whose hash every earlier stage carries, so that a change here reruns only the
 # clock tree and the stages after it.
 
+# WIRE PARASITICS
+# Per-layer wire capacitance (fF/um) and resistance (kohm/um), and via
+# resistance (kohm), fitted by scripts/rc_fit.py to the extraction of this
+# design's two-pass route with the kit's rules (runs/27_rc_correlation.rst).
+# The platform's figures put M4, M6 and M7 21 to 27% low in capacitance, so
+# repair after the tree saw the long nets of the setup paths too fast.
+set fitted_layer_rc {
+  M2 0.2037 0.02972
+  M3 0.1662 0.03128
+  M4 0.2284 0.01802
+  M5 0.1964 0.01898
+  M6 0.2245 0.01187
+  M7 0.1846 0.01251
+}
+set fitted_via_resistance {V1 0.01744 V2 0.01776 V3 0.01772 V4 0.01225 V5 0.01222 V6 0.00858}
+set fitted_signal_rc {0.2256 0.0305}   ;# per um of Steiner length, for placement estimates
+
 # CLOCK TREE
-set clock_wire_layer M5          ;# clock wires estimated at M5's 19 ohm/um, not the platform's 51
+set clock_wire_layer M5          ;# clock wires estimated at M5's fitted 19 ohm/um, not the platform's 51
 set spine_buffer BUFx16f_ASAP7_75t_SL
 set spine_step 80.0              ;# um between spine buffers, from clk_core to the core centre
 set spine_layers {M6 M7}

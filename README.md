@@ -311,6 +311,7 @@ platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), and the
 | `make cts`, `make groute`, `make route`, `make final` | clock tree with the scan chains reordered by clock net (`build/pnr/scan_chains_cts.txt`) and its repair, global routing with repair and antennas, detailed routing (`DROUTE_END_ITER=N` stops it, and the ECO's routing, after N+1 passes), fill with the final netlist, DEF and GDS |
 | `make eco` | post-route repair of slew, setup and hold on extracted parasitics, then a hold round under the capture SDC for the test modes, each with a global route of the changed nets and detailed routing again; `final` reads its database |
 | `make clock` | insertion delay, skew, SRAM lead and clock transition of the tree at SS and FF |
+| `make rc-fit` | wire capacitance and setup slack of the routed database from its SPEF (`flow/rc_correlation.tcl`), then per-layer capacitance and resistance and per-via resistance fitted to that extraction (`scripts/rc_fit.py`), the source of the figures in `flow/route_settings.tcl` |
 | `make views` | hand-off views of the final database: Liberty model and SPEF for SS, FF and TT (one session each), abstract LEF, pin order, SDC, GDS and netlists, then `scripts/check_views.py` |
 | `make signoff` | rebuild to GDS, our own checks (floorplan and scan, scan shift, four-state reset, clock report, utilization, SLVT share and rev B exposure), then `signoff run signoff/pincer_fft.toml --record` |
 
