@@ -371,3 +371,23 @@ The mutant runs are in ``03_mutants.rst``.
      - 25,406 rule violations, 4,340 shorts; 2,599 deck markers
      - 24,395 (cells in the final database)
      - ``26_clean_rebuild_with_eco.rst``
+   * - clean rebuild on another machine (commit c5d1af8), own checks and size, slack and electrical
+     - 99f46d9 (flow of 1561906, tree of 6766c74)
+     - final database and GDS (final stage by hand)
+     - -68.7 (sign-off, func at SS)
+     - -5.2
+     - +8.6 (SS), +9.4 (FF), ECO test round
+     - 0
+     - 24,076 markers after the ECO's test round
+     - 24,376 (cells, check_final)
+     - ``27_rc_correlation.rst``
+   * - wire figures fitted to the extraction (trial, 6 threads)
+     - 99f46d9 (flow of aba9251)
+     - global route
+     - -8.5 (flow's view, fitted figures); -64.9 with a new global route
+     - -0.015; -0.65
+     - +10.1 (SS), +9.8 (FF)
+     - 0
+     - not routed
+     - 51,462 (with macros)
+     - ``27_rc_correlation.rst``
