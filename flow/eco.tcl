@@ -115,6 +115,10 @@ foreach net [signal_nets $block] {
   dict set before [$net getName] [net_signature $net]
 }
 set cells_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # REPAIR
 if {$eco_mode eq "func"} {
@@ -123,7 +127,26 @@ if {$eco_mode eq "func"} {
     -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+
+# LEGALIZATION
+# The cells that the repair left as they were (same master) are locked while
+# the legalizer runs, so that only new and resized cells move and the nets to
+# route again are the ones that the repair touched; they are placed again
+# after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts [format "eco: %d cells locked for legalization" [llength $locked]]
 detailed_placement -max_displacement $eco_max_displacement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
@@ -184,8 +207,42 @@ dict for {name master} $masters {
 }
 
 # ROUTE
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter $eco_droute_end_iteration -save_guide_updates -verbose 1
+# A router run among kept wires can stop with DRT-1231 on a pin of a net that
+# the repair did not touch (runs/25_eco_route_and_signoff.rst). The wire of
+# that pin's net is then removed as well and the router starts again, at most
+# eight times; any other error stops the stage. The error's text names only
+# its code, so the router's output is also written to a file and the pin's
+# name read from there.
+proc eco_route {} {
+  detailed_route -output_drc $::reports/eco_drc.rpt \
+    -droute_end_iter $::eco_droute_end_iteration -save_guide_updates -verbose 1
+}
+set route_log $reports/eco_route_[stage_env ECO_MODE].log
+set route_attempts 0
+while {[catch {tee -file $route_log eco_route} message]} {
+  incr route_attempts
+  set channel [open $route_log]
+  set route_output [read $channel]
+  close $channel
+  if {$route_attempts > 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_output -> pin_name]} {
+    error "eco: detailed route stopped: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: detailed route stopped on $pin_name, whose net was not found: $message"
+  }
+  set net [$iterm getNet]
+  puts "eco: DRT-1231 on $pin_name; the wire of [$net getName] is removed and the route starts again"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  global_route -allow_congestion -congestion_iterations $eco_groute_iterations \
+    -critical_nets_percentage 0 -verbose -congestion_report_file $reports/congestion_eco.rpt
+}
 check_antennas -report_file $reports/antenna_eco.rpt
 set markers 0
 if {[file exists $reports/eco_drc.rpt]} {
