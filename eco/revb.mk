@@ -23,7 +23,8 @@ REVB_EXTRACT_COMMAND := mkdir -p $(REVB) && cp flow/extract.tcl $(LOGS)/revb_ext
 
 # Each round edits and routes globally in one session, and routes in detail
 # in another (eco/revb_route.tcl), which also fills and writes the SPEF.
-# DROUTE_END_ITER bounds that router; left empty, it makes one pass.
+# DROUTE_END_ITER bounds that router; left empty, it routes until no violation
+# is left or its 64 passes are spent.
 # $(call revb_route,IN,OUT)
 revb_route = cp eco/revb_route.tcl $(LOGS)/$(notdir $(basename $(2)))_route.tcl \
   && IN=$(1) OUT=$(2) REPORTS=$(REPORTS)/revb DROUTE_END_ITER=$(DROUTE_END_ITER) \

@@ -22,13 +22,13 @@ foreach net [$block getNets] {
 puts "revb: $unrouted nets without wires"
 
 # ROUTE
-# In its first three passes the router routes only the nets without wires,
-# and each pass takes about 23 minutes over the whole block. Later passes
-# would work on rev A's own markers. One pass is the default, and
-# DROUTE_END_ITER asks for more. The router needs more than 19 GB here
-# whatever the thread count: it passed 19 GB a fifth of the way into its
-# first pass at 4 and at 2 threads.
-set droute_end_iteration 0
+# In its first three passes the router routes only the nets without wires;
+# later passes rip up where violations remain, until none are left or the
+# router's 64 passes are spent, as in rev A's route stage. DROUTE_END_ITER
+# stops it earlier. The router needs more than 19 GB here whatever the thread
+# count: it passed 19 GB a fifth of the way into its first pass at 4 and at 2
+# threads.
+set droute_end_iteration 64
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set droute_end_iteration $::env(DROUTE_END_ITER)
 }
