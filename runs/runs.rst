@@ -511,3 +511,13 @@ The mutant runs are in ``03_mutants.rst``.
      - 90,220 after the first router pass
      - 52,319 (global route stage)
      - ``39_mended_rtl_rebuild.rst``
+   * - detailed route of the mended RTL on run 39's global route stage (14 threads, no pass cap), stopped as not converging
+     - 08be229 (flow of 0f1c2f4)
+     - detailed route, 8 passes (stopped in the ninth)
+     - -76.4 (global route stage)
+     - -0.62
+     - +10.6 (SS), +9.5 (FF), global route stage
+     - 0
+     - 13,907 after 8 passes (run 38: 2,126 after 8); markers fill the hub's band between the bank groups
+     - 52,319 (global route stage)
+     - ``40_mended_rtl_detailed_route.rst``

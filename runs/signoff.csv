@@ -10,6 +10,6 @@ pincer_fft,max_delays_ns,1
 pincer_fft,period_ns,1
 pincer_fft,power_mw,129.352
 pincer_fft,setup_slack_ns,-0.068683
-pincer_fft,synth_cells,145968
+pincer_fft,synth_cells,149208
 pincer_fft,timed_endpoints,119435
 pincer_fft,wire_length_um,2.30121e+06

@@ -45,11 +45,16 @@ tree. The flow at the head of `main` (floorplan by data flow, designed
 clock tree, placement again after repair) has been run through detailed
 routing only, with a pass cap (commit 6e96574, runs 36 to 38; see below).
 The RTL with the two mends (08be229) has been rebuilt from an empty
-`build/` through the global route stage (run 39, commit 0f1c2f4); its
-detailed route (90,220 violations after its first pass) was stopped by
-the session's end, and its ECO, final
-database and sign-off have not run, so no layout figure in the table is of
-the current RTL. Every miss stands in `signoff/pending` with its figure.
+`build/` through the global route stage (run 39, commit 0f1c2f4). Its
+detailed route did not converge: 13,907 violations after eight passes
+(run 38 on the RTL before the mends: 2,126), falling by about a tenth a
+pass, with the markers filling the hub's band between the bank groups; it
+was stopped and no routed database was saved (run 40,
+`runs/40_mended_rtl_detailed_route.rst`). Its ECO, final database and
+sign-off have not run, so no layout figure in the table is of the current
+RTL. The sign-off groups without layout (lock, design, size, bench,
+coverage, mutants) ran on the current RTL in run 40. Every miss stands in
+`signoff/pending` with its figure.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -57,7 +62,7 @@ the current RTL. Every miss stands in `signoff/pending` with its figure.
 | bench runs | all pass | 12 of 12, two of them followed by `dvbt_pilots` and `chan_cfg_sweep` in the same simulation (15 of 15 items, RTL of 08be229) | `signoff` bench |
 | line and branch coverage | 90% each | 99.0% and 98.3% | `signoff` coverage |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 24 of 30 (80%), 17 of 20 | `signoff` mutants |
-| synthesized cells | about 50,000 | 145,968 (135,112 logic cells, 18,677 flops and the buffers), missed: the figure was estimated before the four complex multipliers and the 768-bit exchange were sized (specification, Sizes and margins); the size check's ceiling of 290,000 passes | `make synth`, `signoff` size |
+| synthesized cells | about 50,000 | 149,208 (138,229 logic cells, 18,672 flops and the buffers; RTL of 08be229, run 40), missed: the figure was estimated before the four complex multipliers and the 768-bit exchange were sized (specification, Sizes and margins); the size check's ceiling of 290,000 passes | `make synth`, `signoff` size |
 | gate-level bench, synthesized and final netlist | every run from every start | pass | `signoff` gatesim |
 | final netlist against synthesized netlist | proved equal | proved (scan held off) | `signoff` equiv |
 | final netlist against RTL registers | no difference | none | `signoff` rtl |
@@ -117,13 +122,24 @@ Open:
 
 * The current RTL (08be229) has no routed database. Its rebuild has no
   global-route overflow and ends the global route stage at -76.4 ps setup
-  at SS with hold met (run 37: -13.8 ps). Setup after the tree stage is
-  -159.2 ps (run 37: -63.9 ps), mostly on paths from the core reset
-  synchronizer through the reset's distribution into the register slave,
-  and on clock-gate copies' enables; the setup repairs of the tree and
-  global route stages took 47 and 85 minutes
-  (`runs/39_mended_rtl_rebuild.rst`). The ECO now routes only the nets it
-  touches, around the kept wires (177f37b); that has not run yet.
+  at SS with hold met (run 37: -13.8 ps); the setup repairs of the tree
+  and global route stages took 47 and 85 minutes
+  (`runs/39_mended_rtl_rebuild.rst`). Its detailed route did not converge
+  (13,907 violations after eight passes, 2 h 4 min for the first four;
+  run 38 had 404 after twelve in 55 minutes), with the markers filling the
+  hub's band from x = 60 to 140 um between the bank groups, while the
+  global route's maps hardly differ from run 37's
+  (`runs/40_mended_rtl_detailed_route.rst`). At the global route stage the
+  worst setup paths are the core reset used as data (through its
+  distribution, which runs across the hub, into the register slave's
+  launch condition and the clock-gate copies' enables) and `smp_valid`
+  into the loader. The hub needs room at the bank buses' mouths and the
+  core reset a designed distribution before the next route; neither has
+  been tried.
+* The ECO routes only the nets it touches, around the kept wires (177f37b),
+  locks the unchanged cells while legalizing and routes again after a
+  DRT-1231 (804f26a); rev B's routes run to convergence. None of this has
+  run yet.
 * Floorplan and routing. The floorplan by data flow (specification,
   floorplan section) replaces the first cut. Resize's buffers packed the
   hub's column between the bank groups to 52 to 59% of its area, and its
