@@ -863,7 +863,7 @@ Sizes and margins
 
 The design synthesizes to 145,968 cells at RTL freeze (logic, flops and
 buffers, as the size check counts them in the trial synthesis recorded in
-the run records). The requirements' figure of about 50,000 cells was an
+the run records), and the current RTL to 149,208. The requirements' figure of about 50,000 cells was an
 estimate made before the four complex multipliers and the 768-bit exchange
 were sized. The size limit is therefore 290,000 cells, about twice the synthesized
 count, which leaves room for the tree, repair and hold buffers and for the
