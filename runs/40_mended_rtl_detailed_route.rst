@@ -169,6 +169,26 @@ run 38 routed (``37_tree_stage_and_global_route.rst``):
      - 52,068 um2
      - 52,319 um2
 
+What the hub holds. The cells whose centres lie in x = 60 to 140 um,
+y = 80 to 170 um of the global route stage's database, by name (a session
+that reads the database and sums masters' areas and connected signal pins):
+
+.. code-block:: text
+
+   numbered logic (no unit in the name)  16,553 cells  61,980 pins  1,757.7 um2
+   repair_design's wire buffers (wire*)   7,157 cells  14,314 pins    887.4 um2
+   repair_design's slew buffers            1,937 cells   3,874 pins    213.4 um2
+   named cache flops and cells               620 cells   3,100 pins    226.0 um2
+   named exchange flops and cells            369 cells   1,845 pins    134.5 um2
+   clock tree                                126 cells     252 pins     33.1 um2
+   others (rebuffer, hold, loader, ports)    236 cells     471 pins     32.4 um2
+
+Repair's buffers for long wires and slew take a third of the hub's cell
+area (1,101 of 3,285 um2) and 18,188 of its 85,836 signal pins: the nets
+that cross the hub are buffered inside it, with the flow's slew margin
+(25%, so that repair works to 120 ps, rev B's limit). Whether run 37's hub
+held as many was not counted.
+
 Setup paths at the global route stage
 -------------------------------------
 
@@ -225,7 +245,7 @@ Not done
 No routed database of this RTL exists. ECO, final database, own checks on
 it, sign-off of the layout of rev A and rev B, the views, and the README's
 table, for this RTL, wait for a route that converges. The next run has to
-give the two patches room before it is routed again: fewer cells and
-repair buffers at the bank buses' mouths in the hub, and the core reset's
-distribution, which runs through the hub, laid out by design. Neither has
-been tried.
+give the hub room before it is routed again: fewer of repair's buffers
+for the nets that cross it, fewer cells at the bank buses' mouths, and the
+core reset's distribution, which runs through the hub, laid out by design.
+None of these has been tried.
