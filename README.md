@@ -133,9 +133,11 @@ Open:
   worst setup paths are the core reset used as data (through its
   distribution, which runs across the hub, into the register slave's
   launch condition and the clock-gate copies' enables) and `smp_valid`
-  into the loader. The hub needs room at the bank buses' mouths and the
-  core reset a designed distribution before the next route; neither has
-  been tried.
+  into the loader. Repair's wire and slew buffers for the nets that cross
+  the hub take a third of its cell area. The hub needs room (fewer of
+  those buffers, fewer cells at the bank buses' mouths) and the core reset
+  a designed distribution before the next route; none of this has been
+  tried.
 * The ECO routes only the nets it touches, around the kept wires (177f37b),
   locks the unchanged cells while legalizing and routes again after a
   DRT-1231 (804f26a); rev B's routes run to convergence. None of this has
