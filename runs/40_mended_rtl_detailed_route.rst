@@ -187,7 +187,37 @@ Repair's buffers for long wires and slew take a third of the hub's cell
 area (1,101 of 3,285 um2) and 18,188 of its 85,836 signal pins: the nets
 that cross the hub are buffered inside it, with the flow's slew margin
 (25%, so that repair works to 120 ps, rev B's limit). Whether run 37's hub
-held as many was not counted.
+held as many was not counted. The same count on the earlier databases of
+run 39 shows where they come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - wire buffers
+     - slew buffers
+     - their area (um2)
+   * - after scan stitching (``3_place_scan.odb``)
+     - 0
+     - 0
+     - 0
+   * - after resize (``4_resized.odb``)
+     - 4,259
+     - 1,563
+     - 645.6
+   * - after the tree stage (``5_cts.odb``)
+     - 6,926
+     - 1,911
+     - 1,062.1
+   * - after the global route stage (``5_groute.odb``)
+     - 7,157
+     - 1,937
+     - 1,100.8
+
+The tree stage's repair_design adds 2,667 wire buffers to the hub. It
+times with the wire figures fitted to the extraction (0.2256 fF and
+0.0305 ohm per um), where resize uses the platform's (0.1733 fF and
+0.0323 ohm), so its longest unbuffered wire is shorter.
 
 Setup paths at the global route stage
 -------------------------------------

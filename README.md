@@ -134,7 +134,9 @@ Open:
   distribution, which runs across the hub, into the register slave's
   launch condition and the clock-gate copies' enables) and `smp_valid`
   into the loader. Repair's wire and slew buffers for the nets that cross
-  the hub take a third of its cell area. The hub needs room (fewer of
+  the hub take a third of its cell area; 2,667 of its 7,157 wire buffers
+  come from the tree stage's repair_design, which times with the wire
+  figures fitted to the extraction where resize uses the platform's. The hub needs room (fewer of
   those buffers, fewer cells at the bank buses' mouths) and the core reset
   a designed distribution before the next route; none of this has been
   tried.
