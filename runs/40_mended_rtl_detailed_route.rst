@@ -219,6 +219,19 @@ times with the wire figures fitted to the extraction (0.2256 fF and
 0.0305 ohm per um), where resize uses the platform's (0.1733 fF and
 0.0323 ohm), so its longest unbuffered wire is shorter.
 
+Would a smaller slew margin free the hub? A session on ``4_resized.odb``
+with the fitted wire figures ran repair_design alone (placement estimates,
+SS and FF, nothing saved), at the flow's margin and at 10%:
+
+.. code-block:: text
+
+   margin 25%: 13,417 buffers added; wire and slew buffers 40,620 in all, 8,817 in the hub
+   margin 10%:  8,544 buffers added; wire and slew buffers 35,747 in all, 7,774 in the hub
+
+A margin of 10% (144 ps, above rev B's 120 ps limit) would take about a
+tenth of the hub's repair buffers away, so the margin is not what fills the
+hub: most of its buffers sit on nets that cross it.
+
 Setup paths at the global route stage
 -------------------------------------
 
