@@ -232,6 +232,26 @@ A margin of 10% (144 ps, above rev B's 120 ps limit) would take about a
 tenth of the hub's repair buffers away, so the margin is not what fills the
 hub: most of its buffers sit on nets that cross it.
 
+Which nets. Each wire or slew buffer in the hub of ``5_groute.odb`` was
+traced back through buffers to the cell that drives its net (a session
+that walks the database's nets; numbered cells have no unit in their
+name):
+
+.. code-block:: text
+
+   driven by numbered logic             5,866
+   driven by exchange registers         2,482  (nearly all write_reg[slot][bit], up to 11 buffers each)
+   driven by cache registers              478
+   driven by the scan_en port             137
+   loader, register slave, sequencer,
+   butterfly, cfg reset                   131
+
+The exchange's write registers (eight slots of 96 bits) each feed the
+write selects of all eight banks (``rtl/exchange.sv``, write register and
+write data select), so each of their 768 bits is a net of fanout eight
+spread over the banks' channel mouths, and repair buffers it inside the
+hub. Which numbered cells drive the other 5,866 was not traced further.
+
 Setup paths at the global route stage
 -------------------------------------
 
