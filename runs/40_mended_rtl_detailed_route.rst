@@ -233,24 +233,28 @@ tenth of the hub's repair buffers away, so the margin is not what fills the
 hub: most of its buffers sit on nets that cross it.
 
 Which nets. Each wire or slew buffer in the hub of ``5_groute.odb`` was
-traced back through buffers to the cell that drives its net (a session
-that walks the database's nets; numbered cells have no unit in their
-name):
+traced back through buffers to the cell that drives its net, and a
+numbered driver was named by its output net (a session that walks the
+database's nets):
 
 .. code-block:: text
 
-   driven by numbered logic             5,866
-   driven by exchange registers         2,482  (nearly all write_reg[slot][bit], up to 11 buffers each)
-   driven by cache registers              478
-   driven by the scan_en port             137
-   loader, register slave, sequencer,
-   butterfly, cfg reset                   131
+   exchange write registers, write_reg[slot][bit]   3,451  (2,482 from the flops, 969 from
+                                                            the inverters on their outputs;
+                                                            up to 11 buffers a bit)
+   exchange read data to the cache, steer_data        769
+   cache data to the exchange, out_data               434
+   cache registers                                    478
+   scan_en port                                       137
+   other named nets and registers                     250
+   numbered nets                                    3,575
 
 The exchange's write registers (eight slots of 96 bits) each feed the
 write selects of all eight banks (``rtl/exchange.sv``, write register and
 write data select), so each of their 768 bits is a net of fanout eight
 spread over the banks' channel mouths, and repair buffers it inside the
-hub. Which numbered cells drive the other 5,866 was not traced further.
+hub; the 768-bit read data and the 192-bit cache data cross the hub to the
+cache and back. The numbered nets were not traced further.
 
 Setup paths at the global route stage
 -------------------------------------
