@@ -287,11 +287,13 @@ The worst paths:
   The same reset reaches the enables of the clock-gate copies, which are
   clocked about 160 ps ahead of the registers they gate.
 
-Neither is the search's mend. Both are the core reset's single
-distribution, built by repair as a fanout tree across the die, used as
-data: the remedy lies in the reset's structure (a designed distribution
-from the die's centre, or a copy of the last synchronizer stage for each
-region), not in repair's moves.
+Neither comes from the search's mend. The core reset's paths come from its
+single distribution, built by repair as a fanout tree across the die and
+used as data: their remedy lies in the reset's structure (a designed
+distribution from the die's centre, or a copy of the last synchronizer
+stage for each region), not in repair's moves. The ``smp_valid`` path is
+the west input's wire to the loader's ready logic; it was not studied
+further.
 
 Changes made during the route
 -----------------------------
