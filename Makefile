@@ -71,7 +71,7 @@ PLACE_COMMAND := $(call openroad,place,$(PNR)/2_scan.odb,$(PNR)/3_place_gp.odb)
 STITCH_INPUTS := $(FLOW_SETUP) flow/scan_stitch.tcl $(SCAN_EXCLUDE) $(PNR)/3_place_gp.odb
 STITCH_COMMAND := $(call openroad,scan_stitch,$(PNR)/3_place_gp.odb,$(PNR)/3_place_scan.odb)
 
-RESIZE_INPUTS := $(FLOW_SETUP) flow/resize.tcl $(CONSTRAINTS) $(PNR)/3_place_scan.odb
+RESIZE_INPUTS := $(FLOW_SETUP) flow/route_settings.tcl flow/clock_tree.tcl flow/resize.tcl $(CONSTRAINTS) $(PNR)/3_place_scan.odb
 RESIZE_COMMAND := $(call openroad,resize,$(PNR)/3_place_scan.odb,$(PNR)/4_resized.odb)
 
 TIMING_INPUTS := $(FLOW_SETUP) flow/report.tcl $(CONSTRAINTS) $(PNR)/4_resized.odb

@@ -1,7 +1,16 @@
 set flow_corners ss
 source flow/settings.tcl
 source flow/common.tcl
+source flow/route_settings.tcl
+source flow/clock_tree.tcl
 load_stage
+
+# WIRE PARASITICS
+# The figures fitted to the extraction, as in the tree and global-route
+# stages. With the platform's, resize left wires that the tree stage's
+# repair_design then buffered where they lay, after the spreading below:
+# 2,667 of the hub's 9,094 repair buffers in runs/40.
+use_fitted_rc
 estimate_parasitics -placement
 
 # PORT BUFFERS
@@ -21,6 +30,70 @@ if {[info exists tie_ports]} {
     repair_tie_fanout -separation 1 [lindex [get_lib_pins */$lib_port] 0]
   }
 }
+
+# CORE RESET
+# The core reset's synchronizer (rtl/reset_sync.sv) ends in two flops without
+# a clear and the test bypass mux, whose output reaches about 220 gates through
+# synthesis' buffers, most of them in the hub. Global placement left the whole
+# synchronizer by the reset pins at the south edge, about 115 um from them, and
+# the reset's distribution then led the worst setup paths (runs/40: 12 buffers
+# and about 280 ps before the register slave's launch condition and the clock
+# gates' enables). The stages after the first two move to the centre of the
+# gates they reset, at the nearest point clear of the macros; the first two
+# stay by the pin, where the reset asserts at once. The moved cells are held
+# while global placement spreads the repair buffers, which would pull them
+# back toward the pin along the raw reset's net.
+set reset_stage_names {u_core_reset.u_third u_core_reset.u_fourth u_core_reset.u_select_inv u_core_reset.u_mux}
+
+# The cells that a net reaches through buffers.
+proc sinks_through_buffers {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ![string match BUF* [[$inst getMaster] getName]]} {
+        lappend sinks $inst
+      } else {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc place_reset_stage {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_core_reset.u_mux]
+  if {$mux eq "NULL"} {
+    error "no core reset mux"
+  }
+  set sinks [sinks_through_buffers [[$mux findITerm Y] getNet]]
+  lassign [centroid $sinks] x y
+  lassign [legal_point $x $y $::macro_halo] x y
+  foreach name $::reset_stage_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no $name"
+    }
+    move_cell $inst $x $y
+  }
+  puts [format "Core reset stages at (%.1f, %.1f) um, the centre of %d gates" $x $y [llength $sinks]]
+}
+
+proc hold_reset_stage {status} {
+  foreach name $::reset_stage_names {
+    [[ord::get_db_block] findInst $name] setPlacementStatus $status
+  }
+}
+
+place_reset_stage
+estimate_parasitics -placement
 
 # DESIGN RULES
 # test_mode is held by case analysis in every mode, and repair passes over a
@@ -58,7 +131,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # 38 to 45% and at most 1,276 signal pins per 100 um2 everywhere, with 2%
 # less wire (runs/37).
 set_global_placement_padding
+hold_reset_stage FIRM
 global_placement -skip_initial_place -routability_driven -density $respread_density
+hold_reset_stage PLACED
 set_placement_padding -global -left $legal_pad_sites -right $legal_pad_sites
 detailed_placement -max_displacement $dpl_max_displacement
 
