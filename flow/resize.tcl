@@ -130,10 +130,42 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # its buffers. On run 35's resized database this took the middle band to
 # 38 to 45% and at most 1,276 signal pins per 100 um2 everywhere, with 2%
 # less wire (runs/37).
+#
+# The hub, the middle band between the bank groups, gets a partial blockage
+# for this placement alone. In runs/40 it held 37 to 55% of its free area in
+# cells after the tree and global-route stages, M2, M4 and M6 at 84 to 95% of
+# their tracks, and nearly all of the detailed router's markers; the band
+# east of it, at 40 to 50%, routed. The blockage caps the hub at
+# hub_max_density, so that the placer moves cells out to the bank channels
+# and the band's east half.
+set hub_max_density 38
+set roles [macro_roles]
+set hub_left 1e9
+set hub_right 0
+set hub_bottom 0
+set hub_top 1e9
+foreach name {bank0 bank1 bank2 bank3} {
+  set box [[dict get $roles $name] getBBox]
+  set hub_left [expr {min($hub_left, [to_um [$box xMin]])}]
+  set hub_right [expr {max($hub_right, [to_um [$box xMax]])}]
+  set hub_top [expr {min($hub_top, [to_um [$box yMin]])}]
+}
+foreach name {bank4 bank5 bank6 bank7 twiddle} {
+  set box [[dict get $roles $name] getBBox]
+  set hub_bottom [expr {max($hub_bottom, [to_um [$box yMax]])}]
+}
+set hub_blockage [create_blockage -region [list $hub_left $hub_bottom $hub_right $hub_top] -max_density $hub_max_density]
+puts [format "Hub blockage: %.1f to %.1f um across, %.1f to %.1f um up, %d%%" $hub_left $hub_right $hub_bottom $hub_top $hub_max_density]
+
 set_global_placement_padding
 hold_reset_stage FIRM
 global_placement -skip_initial_place -routability_driven -density $respread_density
 hold_reset_stage PLACED
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set_placement_padding -global -left $legal_pad_sites -right $legal_pad_sites
 detailed_placement -max_displacement $dpl_max_displacement
 
