@@ -829,14 +829,22 @@ The sizes follow from the cell areas, the pin density and the bus widths:
 Global placement spreads to 40% of real cell area (``place_density``), and
 the cells with 38 or more signal pins per um² (the small logic cells of the
 adder and multiplier arrays) get one more site of padding on each side. No
-region is capped. The first try at 60% placed the band at 50 to 56% and 1,300
+region is capped in the first placement. The first try at 60% placed the band at 50 to 56% and 1,300
 to 1,760 pins per 100 um², 44% still left a few squares of the hub's adders
 at 1,330, and 42% with the wider pad at 1,250. Resize's buffers then
 went where the long nets run, and took the hub's column between the bank
 groups to 52 to 59% and its horizontal layers past their capacity
 (runs/36), so the repaired design is placed again from its own placement at
 46%, just above the cells' 43% share of the free area with the buffers,
-before it is legalized (runs/37).
+before it is legalized (runs/37). In that second placement the hub, the band
+between the west bank groups, is capped at 38% by a partial blockage, so that
+the placer moves cells out of it to the band's east half and the west column:
+without the cap the hub's horizontal layers were taken to 84 to 95% at global
+route and the detailed route did not converge (runs/40); with it the global
+route reached no overflow in three of its extra rounds, where the same flow
+without the cap was still overflowing after 22 (runs/41). The core reset's
+last synchronizer stages and bypass mux are placed at the centre of the gates
+they reset, and the first two stages by the reset pins.
 
 Pins are placed by query on their edge:
 

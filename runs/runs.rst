@@ -521,3 +521,13 @@ The mutant runs are in ``03_mutants.rst``.
      - 13,907 after 8 passes (run 38: 2,126 after 8); markers fill the hub's band between the bank groups
      - 52,319 (global route stage)
      - ``40_mended_rtl_detailed_route.rst``
+   * - core reset stage at the centre of its gates, fitted wire figures in resize, and (B) the hub capped at 38% in the placement after repair; two builds from run 39's stitched placement (7 threads each), A stopped in global route with overflow, B's detailed route started (14 threads)
+     - 08be229 (flow of 101cd54)
+     - global route with repair and antennas (B); detailed route under way
+     - -58.2 (B, global route stage; -87.2 after the tree in A, -124.0 in B)
+     - -0.11
+     - +9.9 (SS), +9.1 (FF), global route stage
+     - 0 (B); A still overflowing after 22 extra rounds
+     - see the record
+     - 54,205 (B, global route stage)
+     - ``41_reset_stage_and_hub_cap.rst``

@@ -50,7 +50,13 @@ detailed route did not converge: 13,907 violations after eight passes
 (run 38 on the RTL before the mends: 2,126), falling by about a tenth a
 pass, with the markers filling the hub's band between the bank groups; it
 was stopped and no routed database was saved (run 40,
-`runs/40_mended_rtl_detailed_route.rst`). Its ECO, final database and
+`runs/40_mended_rtl_detailed_route.rst`). The flow of commit 101cd54
+places the core reset's last synchronizer stages at the centre of the
+gates they reset and caps the hub at 38% in the placement after repair;
+built from run 39's stitched placement, it reaches the global route stage
+with no overflow, -58.2 ps of setup at SS (2 endpoints in the repair's
+view) and hold met, and its detailed route was started
+(`runs/41_reset_stage_and_hub_cap.rst`). Its ECO, final database and
 sign-off have not run, so no layout figure in the table is of the current
 RTL. The sign-off groups without layout (lock, design, size, bench,
 coverage, mutants) ran on the current RTL in run 40. Every miss stands in
@@ -120,7 +126,16 @@ Closed:
 
 Open:
 
-* The current RTL (08be229) has no routed database. Its rebuild has no
+* The current RTL (08be229) has no routed database. The flow of 101cd54
+  (core reset stage at the centre of its gates, hub capped at 38% in the
+  placement after repair) reaches the global route stage with no overflow
+  in three extra rounds (the same flow without the cap was still
+  overflowing after 22), setup -58.2 ps at SS with hold met; the cap moved
+  the congestion from the hub to the band east of it, where the cache now
+  lies (M2 up to 94%, up to 1,404 signal pins per 100 um2), and its
+  detailed route has not finished in a recorded run
+  (`runs/41_reset_stage_and_hub_cap.rst`). Run 39's rebuild, before these
+  changes, has no
   global-route overflow and ends the global route stage at -76.4 ps setup
   at SS with hold met (run 37: -13.8 ps); the setup repairs of the tree
   and global route stages took 47 and 85 minutes
@@ -138,8 +153,9 @@ Open:
   come from the tree stage's repair_design, which times with the wire
   figures fitted to the extraction where resize uses the platform's. The hub needs room (fewer of
   those buffers, fewer cells at the bank buses' mouths) and the core reset
-  a designed distribution before the next route; none of this has been
-  tried.
+  a designed distribution; run 41 tried the reset stage, the fitted wire
+  figures in resize (which did not lessen the tree stage's buffers) and the
+  hub cap.
 * The ECO routes only the nets it touches, around the kept wires (177f37b),
   locks the unchanged cells while legalizing and routes again after a
   DRT-1231 (804f26a); rev B's routes run to convergence. None of this has
