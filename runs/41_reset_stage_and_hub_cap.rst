@@ -189,10 +189,11 @@ Detailed route
 --------------
 
 ``make route NUM_THREADS=14`` on B's global route stage database, no pass
-cap, started at 19:34. Its first pass counted 17,284 violations at 20% and
-21,563 at 40% (run 40: 90,220 at the end of its first pass). The figures
-below are those that had been written when this record was committed; the
-route was still running.
+cap, started at 19:34. Its first pass (pin access and track assignment
+included) ended at about 20:03 with 77,159 violations, against 90,220 in
+run 40 and 75,116 in run 38 (``38_first_detailed_route_of_the_dataflow_floorplan.rst``),
+at 21 to 28 GB. These are the figures that had been written when this
+record was committed; the route was still running.
 
 Not done
 --------
