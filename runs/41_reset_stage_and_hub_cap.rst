@@ -192,7 +192,8 @@ Detailed route
 cap, started at 19:34. Its first pass (pin access and track assignment
 included) ended at about 20:03 with 77,159 violations, against 90,220 in
 run 40 and 75,116 in run 38 (``38_first_detailed_route_of_the_dataflow_floorplan.rst``),
-at 21 to 28 GB. These are the figures that had been written when this
+at 21 to 28 GB. Its second pass ended at about 20:35 with 30,438 (run 40:
+46,962; run 38: 29,263). These are the figures that had been written when this
 record was committed; the route was still running.
 
 Not done

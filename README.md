@@ -55,7 +55,9 @@ places the core reset's last synchronizer stages at the centre of the
 gates they reset and caps the hub at 38% in the placement after repair;
 built from run 39's stitched placement, it reaches the global route stage
 with no overflow, -58.2 ps of setup at SS (2 endpoints in the repair's
-view) and hold met, and its detailed route was started
+view) and hold met; its detailed route was under way at this commit,
+with 77,159 and 30,438 violations after its first two passes (run 38:
+75,116 and 29,263; run 40: 90,220 and 46,962)
 (`runs/41_reset_stage_and_hub_cap.rst`). Its ECO, final database and
 sign-off have not run, so no layout figure in the table is of the current
 RTL. The sign-off groups without layout (lock, design, size, bench,
