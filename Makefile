@@ -105,16 +105,22 @@ ROUTE_COMMAND := export DROUTE_END_ITER=$(DROUTE_END_ITER) && $(call openroad,dr
 
 # The ECO reads the SPEF of the routed database from a session of its own,
 # since extraction drops the router's patches from the database it reads.
-# ECO_DROUTE_END_ITER bounds its detailed routing. Its functional round is
-# followed by a test round under the capture SDC, which reads the SPEF that
-# the first round wrote.
-ECO_INPUTS := $(CTS_SETUP) flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(PNR)/6_route.odb
-SETTINGS_eco := DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
-ECO_COMMAND := cp flow/extract.tcl $(LOGS)/extract.tcl && IN=$(PNR)/6_route.odb SPEF=$(PNR)/6_route.spef \
+# ECO_DROUTE_END_ITER bounds its detailed routing. Its functional round and
+# the test round under the capture SDC, which reads the SPEF that the first
+# round wrote, are stages of their own, so that a finished functional round
+# is kept when the test round has to run again.
+ECO_FUNC_INPUTS := $(CTS_SETUP) flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(PNR)/6_route.odb
+SETTINGS_eco_func := DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
+ECO_FUNC_OUTPUTS := $(PNR)/6_eco_func.odb $(PNR)/6_eco_func.spef $(PNR)/6_route.spef
+ECO_FUNC_COMMAND := cp flow/extract.tcl $(LOGS)/extract.tcl && IN=$(PNR)/6_route.odb SPEF=$(PNR)/6_route.spef \
   $(OPENROAD) $(LOGS)/extract.tcl 2>&1 | tee $(LOGS)/extract.log \
   && export DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
   && export SPEF=$(PNR)/6_route.spef ECO_MODE=func \
-  && $(call openroad,eco,$(PNR)/6_route.odb,$(PNR)/6_eco_func.odb) \
+  && $(call openroad,eco,$(PNR)/6_route.odb,$(PNR)/6_eco_func.odb)
+
+ECO_INPUTS := $(CTS_SETUP) flow/eco.tcl $(CONSTRAINTS) $(PNR)/6_eco_func.odb $(PNR)/6_eco_func.spef
+SETTINGS_eco := DROUTE_END_ITER=$(ECO_DROUTE_END_ITER)
+ECO_COMMAND := export DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) \
   && cp flow/eco.tcl $(LOGS)/eco_test.tcl \
   && IN=$(PNR)/6_eco_func.odb OUT=$(PNR)/6_eco.odb SDC=constraints/capture.sdc SPEF=$(PNR)/6_eco_func.spef \
   ECO_MODE=test REPORTS=$(REPORTS)/eco_test SCAN_EXCLUDE=$(SCAN_EXCLUDE) \
@@ -126,7 +132,7 @@ FINAL_COMMAND := $(call openroad,finish,$(PNR)/6_eco.odb,$(FINAL_ODB)) \
   && $(PYTHON) scripts/stream_gds.py --def $(PNR)/6_final.def --out $(PNR)/6_final.gds 2>&1 | tee $(LOGS)/stream_gds.log
 
 .PHONY: synth floorplan place pnr timing model bench mutants proofs coverage place-check early ci clean FORCE
-.PHONY: cts groute route eco final clock rc-fit signoff views
+.PHONY: cts groute route eco-func eco final clock rc-fit signoff views
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -136,6 +142,7 @@ timing: $(STAMPS)/timing
 cts: $(STAMPS)/cts
 groute: $(STAMPS)/groute
 route: $(STAMPS)/route
+eco-func: $(STAMPS)/eco_func
 eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
@@ -169,7 +176,10 @@ $(STAMPS)/groute: $(STAMPS)/cts FORCE
 $(STAMPS)/route: $(STAMPS)/groute FORCE
 	$(call stage,route,$(ROUTE_INPUTS),$(PNR)/6_route.odb,$(ROUTE_COMMAND))
 
-$(STAMPS)/eco: $(STAMPS)/route FORCE
+$(STAMPS)/eco_func: $(STAMPS)/route FORCE
+	$(call stage,eco_func,$(ECO_FUNC_INPUTS),$(ECO_FUNC_OUTPUTS),$(ECO_FUNC_COMMAND))
+
+$(STAMPS)/eco: $(STAMPS)/eco_func FORCE
 	$(call stage,eco,$(ECO_INPUTS),$(PNR)/6_eco.odb,$(ECO_COMMAND))
 
 $(STAMPS)/final: $(STAMPS)/eco FORCE
