@@ -199,14 +199,20 @@ not touch, counted after each pass:
         21,966  7,695  6,635  3,911  2,641  2,162  1,534  1,274  1,061    646    320
    pass   11     12     13     14     15     16     17     18     19     20
           228    202    144     92     49     48     48     34     34     34
+   pass   21     22     23     24     25     26     27     28     29     30
+           13     12     12     12     12     12     11     11     11     11
+   pass   31     32     33     34
+           11      9      9      9
 
-Its passes took 1 to 4 minutes each, and pass 20 ended at about 02:40.
+Its passes took 1 to 4 minutes each; pass 20 ended at about 02:40 and
+pass 34 at about 03:03.
 On this machine the route stage's passes took 15, 15, 11, 8, 4.4, 3.6, 3.8
 and 3.5 minutes (passes 0 to 7). In run 42 the route stage's own passes
 went on from the same 4,195 markers to 848 after six more, each longer than
 the one before (10 to 35 minutes on that machine, where passes 4 to 7 took
 7 to 9); the ECO's router, starting from the same markers and its own
-1,977 nets, reached 34 in 21 passes whose time did not grow.
+1,977 nets, reached 34 in 21 passes and 9 in 35, whose time did not
+grow; the last markers fall by one or two every few passes.
 The round was still routing, with no pass cap, when this record was
 committed; its markers, its slack after the round, the test round, the
 final database and the sign-off are not in this record.

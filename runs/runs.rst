@@ -543,7 +543,7 @@ The mutant runs are in ``03_mutants.rst``.
      - ``42_detailed_route_of_the_hub_cap.rst``
    * - rebuild of the flow of 101cd54 from an empty build on a new machine, to the global route stage (synthesis to stitching at 14 threads, then 7), the same figures as runs 39 and 41 (B) at every stage; capped route (8 passes, 14 threads) as in run 42; then the ECO with unbounded routers. Beside it, C (branch band-cap, f6b065d): one cap of 75% over the whole middle band in resize, judged at global route and not taken further
      - 08be229 (flow of 101cd54; C: f6b065d)
-     - route stage, 8 passes (database saved); ECO under way
+     - route stage, 8 passes (database saved); ECO functional round under way, 9 router violations after 35 passes
      - -58.2 (global route stage; C: -47.4)
      - -0.11 (C: -0.31)
      - +9.9 (SS), +9.1 (FF), global route stage (C: +7.0, +9.5)

@@ -44,7 +44,7 @@ eight passes, leaves 4,195 router markers on the cache's cells east of the
 hub (`runs/42_detailed_route_of_the_hub_cap.rst`, again in run 43). The
 ECO's functional round on that database (setup -51.1 ps at SS on the
 routed parasitics, 812 cells added, 1,977 nets routed again) brought the
-router's count to 34 after 21 passes and was still routing when run 43 was
+router's count to 9 after 35 passes and was still routing when run 43 was
 recorded. The ECO's test round, the final database, own checks, sign-off
 of rev A and rev B and views have not run on this RTL.
 
